@@ -1,0 +1,164 @@
+Coronet-PUA design review
+=========================
+
+The plan was reviewed before design work against the requirements, for
+normal operation, for limits, errors and mode changes, and against its
+budgets. Each row below gives a failing case found in the plan, its
+severity, the fix or the reason for none, and the test or run that covers
+it. Test names are the testbench's runs (``test=NAME``). Rows S1 to S5 come
+from a second reading of the plan, and rows A1 to A3 record changes that
+the implementation made to the architecture and that were reviewed the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two all-zero sectors back to back. Sector B's first lookup takes A's
+       in-flight write by forwarding and emits a match into A, or an insert
+       into a cleared bucket shifts A's ways back in.
+     - high
+     - Valid bit per bucket cleared at sector start, an insert into an
+       invalid bucket empties the other ways, writes and forwarding carry
+       the sector parity, a candidate must lie below its position.
+     - ``test=zero_identical``, and the model's decoder on every sector
+   * - R2
+     - A match near byte 4,095 compares bytes of the next sector or of
+       drain filler, so a sector's tokens depend on what follows it.
+     - high
+     - Bytes past 4,095 are masked (``Lmax``), and positions 4,093 to 4,095
+       get no lookup or insert.
+     - ``test=tail``
+   * - R3
+     - A configuration packet between back-to-back sectors changes the
+       enable under the earlier sector's tail, and the next LBA overwrites
+       the one still needed.
+     - high
+     - A descriptor (LBA, enable, depth, geometry) travels with each
+       sector's first beat.
+     - ``test=config``
+   * - R4
+     - The FIFO word has no bit for ``unit_last`` or ``unit_abort``, and the
+       read side cannot count words.
+     - high
+     - A 128 x 2 flop column on the FIFO's pointers carries the flags.
+     - ``test=geometry`` (every ``unit_last`` checked), sign-off crossings
+   * - R5
+     - Gated stages do not tick during reset, and a reset just before an
+       accepting edge clears the skid buffer while the sender counts the
+       word as taken.
+     - high
+     - Clock gates are enabled during reset. ``sec_ready`` and
+       ``unit_valid`` are ANDed with the asynchronously asserting
+       synchronizer output.
+     - ``test=reset``, sign-off gate-level simulation from random and
+       all-ones starts
+   * - R6
+     - A record of a sector that straddles into a unit cut by a reset, or of
+       a unit still in the FIFO, survives the reset.
+     - high
+     - Aborts are defined by byte range, and the receiver discards every
+       record whose bytes are not all in units received whole.
+     - ``test=reset`` (straddling sector, FIFO full under ``unit_ready``
+       low)
+   * - R7
+     - A geometry change after a partial codeword leaves a unit that does
+       not split into whole payloads.
+     - medium
+     - A geometry change implies a flush.
+     - ``test=geometry``
+   * - R8
+     - One row verifies only ``16 - (c mod 16)`` bytes, history writes cost
+       read slots, and only one tag-matching way can be read.
+     - medium
+     - The lane rule fixes the read slots, the row limit, the write slip of
+       up to three beats and the first tag-matching way. The model follows
+       it exactly.
+     - Every model-exact run, and the ratio per depth from the model
+   * - R9
+     - Rows repeat every 0.27 um and reserved M6 tracks every 0.256 um, so
+       straight rail stacks land on reserved tracks on about half the rows.
+     - high
+     - Rail stacks jog on M5 to the nearest free M6 track, macro stacks keep
+       off reserved M7 tracks, and the grid script stops on a rail or macro
+       net without stacks.
+     - Layout-rules report on the routed database, sign-off grid and ir
+   * - R10
+     - The size check allows 1.5 times ``cells``, which a reader may take
+       for the synthesized ceiling.
+     - low
+     - No change of limit. ``cells`` is 100,000 on purpose, so the size
+       check allows 150,000.
+     - First synthesis count, recorded with the WAYS setting
+   * - R11
+     - The plan said the kit has no Liberty for the two-port macro.
+     - low
+     - The kit's Liberty is used with the typical-only derate. Only the
+       Verilog models are the project's.
+     - Sign-off macros check
+   * - S1
+     - A reset empties the FIFO while no unit is open at the port, so no
+       ``unit_abort`` is sent and the receiver keeps records of lost data.
+     - high
+     - A reset on either pin resets the whole block, and the unit port sends
+       an abort marker after every reset, even with no unit open.
+     - ``test=reset``
+   * - S2
+     - The next sector overwrites history rows that the previous sector's
+       tail still reads.
+     - high
+     - History rows are written from the lanes' read stage, three to six
+       beats after the row's last word, which is after every read of the
+       previous sector. Offsets of 32 or less are checked in the byte
+       window.
+     - ``test=tail`` (a sector that starts with the previous sector's last
+       bytes), compared with the model
+   * - S3
+     - After a core reset mid-sector, the source continues and the rest of
+       the sector is taken as a new one with a false LBA.
+     - high
+     - The source must restart at a packet boundary after a reset. A sector
+       whose ``sec_last`` is not on word 1,023 is marked bad and sends no
+       record. The block does not find packet starts by itself.
+     - ``test=reset``
+   * - S4
+     - The reset reaches the map record flops at different times, so a valid
+       record with a wrong LBA can leave in the cycle a reset asserts.
+     - high
+     - ``map_valid`` is ANDed with the core synchronizer output.
+     - ``test=reset``, four-state simulation after reset
+   * - S5
+     - A flush waits for a sector that never comes, or overtakes the last
+       sector's tail.
+     - high
+     - The flush is a marker beat behind the last sector, moved by drain
+       beats.
+     - ``test=flush``
+   * - A1
+     - The plan extends a match into following rows with the read slots of
+       covered positions. That needs the verify result within the cycle
+       that assigns the slots, a loop that does not close at 900 MHz.
+     - medium
+     - A match is verified over one row (at most 16 bytes). The encoder
+       merges consecutive matches of the same offset, so long repeats still
+       give one token.
+     - Every model-exact run
+   * - A2
+     - A reset of one domain alone leaves the other domain packing into a
+       unit whose start was lost.
+     - high
+     - Each domain's reset synchronizer is cleared by both pins, so either
+       reset returns the whole block to its reset state.
+     - ``test=reset``
+   * - A3
+     - A literal run's length is needed before its bytes are sent.
+     - low
+     - The encoder holds parse decisions and bytes for four more words, so
+       every run header carries its final length.
+     - Every model-exact run

@@ -1,0 +1,259 @@
+Coronet-PUA interface
+=====================
+
+This document specifies what you see at the ports of ``coronet_pua``: the
+packets it takes, the token format, the program units and map records it
+sends, and what happens when requests meet on one address or resource. The
+reference model (``model/coronet_model.py``) follows these rules exactly,
+and the testbench compares every unit word and every map record with it.
+
+Ports
+-----
+
+========== ===== ====== ========== ==============================================
+Port       Dir   Width  Clock      Function
+========== ===== ====== ========== ==============================================
+clk_core   in    1                 Core clock, 1.111 ns (900 MHz)
+rst_core_n in    1                 Asynchronous reset, active low
+clk_unit   in    1                 Unit clock, 1.876 ns (533 MHz), asynchronous
+rst_unit_n in    1                 Asynchronous reset, active low
+sec_valid  in    1      clk_core   Word valid
+sec_ready  out   1      clk_core   Word taken when ``sec_valid`` and ``sec_ready``
+sec_data   in    32     clk_core   Four sector bytes, or a configuration word
+sec_last   in    1      clk_core   Last word of a data packet
+sec_cfg    in    1      clk_core   Configuration word
+sec_lba    in    40     clk_core   Logical block address, with the first word
+map_valid  out   1      clk_core   One-cycle pulse for each map record
+map_data   out   96     clk_core   Map record
+unit_valid out   1      clk_unit   Unit word valid
+unit_ready in    1      clk_unit   Word taken when ``unit_valid`` and ``unit_ready``
+unit_data  out   64     clk_unit   Unit word
+unit_last  out   1      clk_unit   Last word of a program unit
+unit_abort out   1      clk_unit   With ``unit_last``: the unit was cut by a reset
+scan_en    in    1                 Scan shift enable, and test enable of every clock gate
+scan_mode  in    1                 Takes the reset pins around the reset synchronizers
+scan_in    in    16                Scan chain inputs
+scan_out   out   16                Scan chain outputs
+========== ===== ====== ========== ==============================================
+
+Byte ``4w+i`` of a sector is ``sec_data[8i+7:8i]`` of word ``w``. The
+map engine takes every record, so the map port has no ready. ``sec_ready``
+and ``map_valid`` come from registers, and ``unit_valid`` from the output
+register of the unit port.
+
+Packets
+-------
+
+The ``sec_`` port carries two kinds of packet. A word that starts a packet
+with ``sec_cfg`` high is a configuration word, which is a packet of its own.
+A word that starts a packet with ``sec_cfg`` low starts a data packet (one
+sector), and its ``sec_lba`` is captured.
+
+A data packet is exactly 1,024 words, counted by the block. Inside a data
+packet ``sec_cfg`` is not looked at. ``sec_last`` must be high on word 1,023
+and low on every other word. A sector that breaks this rule is marked bad:
+it is compressed and packed like any other, but no map record is sent for
+it. Note that the block does not find a packet start by itself, so a source
+that loses its place stays out of step until the next reset.
+
+Configuration word
+~~~~~~~~~~~~~~~~~~
+
+========= ============== ======= ==================================================
+Bits      Field          Reset   Meaning
+========= ============== ======= ==================================================
+0         enable         1       Compression on. Off sends every byte as a literal
+3:1       depth          WAYS    Ways tried for each position (0 is taken as 1,
+                                 values above WAYS as WAYS)
+7:4       cw_size        8       Codeword payload in 512-byte steps (0 or above 8
+                                 is taken as 8, so 4 KiB)
+11:8      cw_count       12      Codewords per program unit (0 or above 12 is
+                                 taken as 12)
+12        flush          0       Pad the open unit and send it
+31:13     reserved               Ignored
+========= ============== ======= ==================================================
+
+A configuration word takes effect with the first word of the next sector.
+Each sector carries its own copy of the settings (its descriptor) down the
+pipeline, so a configuration word between two sectors changes nothing of
+the earlier sector's tail. A flush, or a change of ``cw_size`` or
+``cw_count``, makes the block insert a flush marker behind everything it has
+taken. The marker travels down the pipeline like a sector word and reaches
+the packer without a following sector. A geometry change therefore always
+starts a new unit.
+
+Compression
+-----------
+
+Every sector is compressed alone. Positions ``p`` run from 0 to 4,095. The
+pipeline takes one word (four positions) a beat, and a beat is one accepted
+word, one drain beat or one flush marker. An input bubble inside a sector
+or an output stall stops the whole pipeline, so the output depends only on
+the sector data and its descriptor.
+
+Hash
+~~~~
+
+Positions 0 to 4,092 are hashed. Positions 4,093 to 4,095 have no full
+four-byte window, so they get no lookup and no insert.
+
+* ``x`` is bytes ``p`` to ``p+3`` as a little-endian 32-bit word.
+* ``h = (x ^ (x >> 11) ^ (x >> 21)) mod 2**13``.
+* The tag is ``h[3:0]``, the bucket ``h[12:4]``, the bank ``bucket[1:0]``
+  and the bank row ``bucket[8:2]``.
+
+Head table
+~~~~~~~~~~
+
+Four banks of 128 rows hold 512 buckets of 64 bits. With WAYS of 3 or 4,
+way ``i`` holds a 12-bit position in bits ``16i+11:16i`` and its tag in bits
+``16i+15:16i+12``. With WAYS of 5, way ``i`` holds a position in bits
+``12i+11:12i`` and there is no tag. An empty way holds position 4,095. Each
+bucket has a valid bit, and every valid bit is cleared when a sector starts.
+
+A lookup of position ``p`` reads its bucket, and then ``p`` is inserted: it
+enters way 0 and every way moves down by one, so the oldest way falls out.
+An insert into an invalid bucket writes only the new position and marks
+the other ways empty. The candidate of ``p`` is the first way among the
+first ``depth`` ways that is not empty, whose tag equals the tag of ``p``
+(not tested with five ways) and whose position ``c`` is below ``p``.
+
+Match lanes
+~~~~~~~~~~~
+
+Lane ``k`` serves the positions ``4w+k``. Each lane keeps its own copy of
+the sector in a 256 x 128 RAM (row ``r`` holds bytes ``16r`` to ``16r+15``)
+and can read one row a beat. A candidate ``c`` of position ``p`` has the
+offset ``o = p - c`` and is checked over at most
+``Lmax = min(16 - (c mod 16), 4096 - p)`` bytes. The match length ``L`` is
+the number of leading bytes for which byte ``c+i`` equals byte ``p+i``. For
+``o`` of 32 or less the bytes come from the input byte window. For larger
+offsets they come from the lane's RAM. ``L`` of 4 or more is a match.
+
+Each lane writes each history row once. Row ``r`` becomes due in the beat in
+which word ``4r+3`` reaches the lanes. A lane writes a due row in the first
+beat from then on in which it needs no RAM read, and at the latest three
+beats later. If a lane must write in a beat in which it needs a RAM read,
+that read is lost and the position gets no match.
+
+The rules have these consequences, which the model shares:
+
+* A candidate with ``c mod 16`` of 13 to 15 can never match.
+* A match is 4 to 16 bytes long before merging.
+* Nothing of one sector reaches another, because valid bits, candidates
+  below ``p``, the 4,096-byte limit and the write rule keep each sector
+  apart.
+
+Token format
+~~~~~~~~~~~~
+
+The token encoder parses each sector greedily in position order. A position
+with a match starts it, and the match covers ``L`` positions. A position
+without a match is a literal. A match that starts right after the previous
+match, with the same offset, extends it, so long repeats give one token.
+
+Tokens are written into a bit stream, first token first, each field least
+significant bit first:
+
+============= ================================================ =============
+Token         Fields                                           Bits
+============= ================================================ =============
+Literal run   ``0``, ``n-1`` (4 bits), then ``n`` bytes          5 + 8n
+Match         ``1``, offset (12 bits), ``L-4`` (12 bits)          25
+============= ================================================ =============
+
+A literal run holds 1 to 16 consecutive literal bytes and ends at a match,
+at 16 bytes or at the sector end. At the sector end the stream is padded
+with zero bits to the next byte boundary. An incompressible sector grows
+from 4,096 to 4,256 bytes (3.9%). A decoder reads tokens from the record's
+byte offset until it has 4,096 bytes.
+
+Program units
+-------------
+
+The packer writes the token stream of consecutive sectors into one
+continuous stream of 64-bit words, with stream bit ``64j+b`` in bit ``b`` of
+word ``j``. The stream is cut into program units of
+``cw_size x 512 x cw_count`` bytes (49,152 bytes, or 6,144 words, after
+reset). The word that ends a unit carries ``unit_last``. A sector can cross
+codeword and unit boundaries, and its bytes continue at the start of the
+next unit. A unit takes its geometry from the sector whose byte opens it.
+
+A flush pads the open unit with zero bytes to its end and sends it. A flush
+with no open unit does nothing. Units are numbered from 0 after each reset.
+
+Map records
+-----------
+
+One record is sent for every sector that is not bad, in sector order, once
+its last byte is packed.
+
+====== ============ ==============================================
+Bits   Field        Meaning
+====== ============ ==============================================
+39:0   lba          ``sec_lba`` of the sector's first word
+63:40  unit         Number of the unit that holds the first byte
+79:64  offset       Byte offset of the first byte in that unit
+95:80  length       Sector length in bytes, with its padding
+====== ============ ==============================================
+
+A record leaves when its sector is packed, before its bytes leave the
+FIFO. Records are at least several hundred core cycles apart at full rate.
+
+Resets
+------
+
+A reset on either pin resets the whole block. Each clock domain has one
+reset synchronizer, whose two flops are cleared asynchronously by the AND of
+``rst_core_n`` and ``rst_unit_n`` and released on the domain's clock. Every
+other flop resets synchronously from its domain's synchronizer, and every
+clock gate is enabled while its domain is in reset.
+
+While either reset is asserted, ``sec_ready``, ``map_valid`` and
+``unit_valid`` are low, because each is ANDed with its synchronizer output,
+which asserts asynchronously. So no word is taken in the cycle in which a
+reset asserts, and no record or unit word is sent.
+
+After every reset the unit port first sends one abort marker: a word with
+``unit_data`` of 0 (the next unit number), ``unit_last`` and
+``unit_abort``. It closes any unit that the reset cut short. The source of
+the ``sec_`` port must restart at a packet boundary, so the first word
+taken after a reset starts a packet.
+
+The receiver of units and records applies this rule. A record is valid
+when every byte that it describes lies in units received whole (ended by
+``unit_last`` without ``unit_abort``). After an abort marker the receiver
+discards every record not valid by then, including records of units that
+were still in the FIFO when the reset came, and numbers the following units
+from 0.
+
+Where requests meet
+-------------------
+
+============================================ ===================================================
+Case                                         Outcome
+============================================ ===================================================
+Two positions of one word on one bank        The lower position is served. The other gets no
+                                             lookup, no insert and no match.
+A bucket hit while an earlier insert of the  The lookup sees the earlier insert, by forwarding
+same bucket is still being written           from the writes in flight. No insert is lost.
+Read during write on one bank row            The RAM returns the old word. The design never
+                                             uses that word.
+History read and history write in one lane   The write waits up to three beats. A read lost to
+and beat                                     a forced write gives no match for that position.
+Configuration words between sectors          Take effect with the next sector. The earlier
+                                             sector's tail keeps its own settings.
+Flush after the last sector                  The marker follows the last sector's tail, moved
+                                             by drain beats, and the unit is padded and sent.
+Geometry change                              Implies a flush, so the new geometry starts a new
+                                             unit.
+FIFO full                                    The pipeline stops and ``sec_ready`` falls. Nothing
+                                             is lost.
+FIFO empty                                   ``unit_valid`` is low.
+``rst_core_n`` alone, or ``rst_unit_n``      The whole block resets. See Resets.
+alone
+First cycle after a reset                    ``sec_ready`` stays low until the core reset
+                                             synchronizer has released. A word offered while
+                                             ``sec_ready`` is low is not taken.
+Records and units in flight at a reset       Handled by the receiver rule above.
+============================================ ===================================================

@@ -1,0 +1,132 @@
+Coronet-PUA specification
+=========================
+
+Coronet-PUA is the inline-compression write path and program-unit assembler
+of the SSD controller. It takes 4 KiB host sectors from the write buffer on
+a 32-bit stream at 900 MHz, finds repeats of four bytes or more inside each
+sector, writes literal runs and offset-length tokens, packs the tokens of
+consecutive sectors into 4 KiB codeword payloads and 48 KiB program units,
+and sends the units on a 64-bit stream at 533 MHz. For every sector it also
+sends a 96-bit map record to the FTL map engine. The controller carries four
+instances, one for each group of flash channels, for 14.4 GB/s of
+sequential write. The block is implemented flat, as one level named
+``coronet_pua``, on ASAP7.
+
+The ports, packets, token format, units, records and reset rules are given
+in the Coronet-PUA interface document. This document covers the
+architecture, clocks, floorplan and the sizes and margins that follow from
+them.
+
+Rate
+----
+
+The input carries four bytes a cycle, so a sector takes 1,024 core cycles,
+and the block accepts one sector every 1,024 cycles (3.6 GB/s) while the
+unit port is free. No unit searches longer than its slot. A bank serves one
+lookup a beat and a lane one history read a beat, and a lookup or read that
+does not fit is dropped, so its bytes go out as literals. The search depth
+changes the compression ratio and never the rate.
+
+The unit port drains eight bytes at 533 MHz (4.26 GB/s) against four bytes
+at 900 MHz in, so the tokens may grow a sector by at most 18% at full rate.
+An incompressible sector grows by 3.9% (160 bytes of literal-run headers),
+which leaves the output margin to absorb unit-port stalls.
+
+Units and pipeline
+------------------
+
+=================== ================ =====================================================
+Unit                Module           Function
+=================== ================ =====================================================
+ingress             ``cp_ingress``   Two-entry skid buffer, packet parse, configuration
+                                     registers, descriptor, beat and drain control, byte
+                                     window, four hashes a beat
+crossbar            ``cp_xbar``      Sends each position to its bank and the candidate
+                                     back to its lane. The lower position wins a bank
+head-table bank x4  ``cp_head_bank`` Read-modify-write of one bucket a beat, forwarding,
+                                     valid bits cleared at each sector start
+match lane x4       ``cp_match_lane`` History copy, history write schedule, verify
+token encoder       ``cp_token_enc`` Greedy parse, match merging, literal runs with a
+                                     16-position lookahead, bit stream
+packer              ``cp_packer``    Bit offset, 64-bit words, unit cuts, flush padding,
+                                     map record fields
+map delta           ``cp_map_delta`` Output register of the ``map_`` port
+unit FIFO           ``cp_unit_fifo`` Two-clock FIFO around the 128 x 64 macro, with a
+                                     128 x 2 flop column for ``unit_last`` and
+                                     ``unit_abort``
+unit output         ``cp_unit_out``  Output register of the ``unit_`` port, abort marker
+=================== ================ =====================================================
+
+Wrappers hold every macro, clock gate and synchronizer: ``cp_ram_hist``
+(256 x 128), ``cp_ram_2p`` (128 x 64, two clocks), ``cp_clock_gate``,
+``cp_sync`` and ``cp_reset_sync``.
+
+The pipeline advances by beats. One signal from the ingress enables every
+stage, and each stage holds when it is low. The packer lowers it, one cycle
+ahead, when the FIFO is nearly full, when its word buffer fills or while it
+pads a unit. After a sector's last word, or a flush marker, the ingress
+issues drain beats when no word is waiting, until the tail has reached the
+packer. A sector's tail therefore gives the same tokens whether the next
+sector or drain beats push it out.
+
+The architecture closes two loops in one cycle each. The head-table
+read-modify-write completes within four cycles of hashing, with forwarding
+from the writes still in flight, so back-to-back hits on one bucket lose no
+insert. The packer's bit offset register updates in one cycle from the
+beat's token length. Neither loop can be pipelined away, so both are kept
+short in logic and placed tight.
+
+Ways per bucket
+~~~~~~~~~~~~~~~
+
+The bucket word holds WAYS entries, each a 12-bit position and a 4-bit
+check tag. WAYS is the parameter that moves the size most. Three or four
+ways fit the 64-bit word with tags. Five fit only without the tag, so every
+way then needs a history read and only the first one can be checked. WAYS
+is set after the first synthesis to bring the cell count nearest 50,000.
+
+Clocks, resets and modes
+------------------------
+
+=========== =================== ===================== ==============================
+Clock       Period              Uncertainty (setup,   Domain
+                                hold)
+=========== =================== ===================== ==============================
+clk_core    1.111 ns (900 MHz)  33 ps, 10 ps          All but the FIFO read side and
+                                                      the unit port
+clk_unit    1.876 ns (533 MHz)  56 ps, 10 ps          FIFO read side, ``cp_unit_out``
+=========== =================== ===================== ==============================
+
+The clocks are asynchronous. The only crossings are the FIFO's Gray
+pointers, the FIFO words and flags that the pointers qualify, and the reset
+pins. Each domain's reset synchronizer is cleared by either pin, so a reset
+of one domain resets the whole block.
+
+Two modes are constrained. ``func`` runs both clocks at full rate with
+``scan_en`` and ``scan_mode`` at 0. ``shift`` runs both clocks at 10 ns
+(100 MHz) with both at 1. There are 16 scan chains. Chains 0 to 14 hold
+``clk_core`` flops and chain 15 holds ``clk_unit`` flops, so no chain
+changes clock. The reset synchronizers stay out of the chains. Flops are
+swapped to scan flops after the floorplan and stitched by location after
+global placement.
+
+Memories
+--------
+
+================== ====================== ============================== ==========================
+Instances          Macro                  Size and ports                 Use
+================== ====================== ============================== ==========================
+``u_bank[0..3]``   ``fakeregfile_128x64`` 128 x 64, one read and one     128 buckets each
+                                          write port on ``clk_core``
+``u_lane[0..3]``   ``fakeram_256x128``    256 x 128, one port            One sector of history
+``.u_hist``
+``u_fifo``         ``fakeregfile_128x64`` 128 x 64, write on             Unit FIFO, 1 KiB
+                                          ``clk_core``, read on
+                                          ``clk_unit``
+================== ====================== ============================== ==========================
+
+The kit's Liberty for both macros is typical only (218 ps access), so the
+macros take a 10% derate and every figure that rests on them is an
+estimate. The project writes its own Verilog models of both macros. Read
+during write on one address returns the old word, and the design never uses
+it.
