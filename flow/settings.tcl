@@ -1,0 +1,57 @@
+# Flow settings for coronet_pua
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set vt_flavors {L SL}
+set macro_masters {fakeram_256x128 fakeregfile_128x64}
+
+# Constraints
+set functional_constraints constraints/func.sdc
+
+# Floorplan
+set utilization 0.50
+set aspect_ratio 5.0
+set core_margin 1.08
+set macro_halo 2.0
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# Macro columns along the strip, as fractions of the core width
+set bank_span {0.090 0.305}
+set history_span {0.305 0.835}
+set fifo_span {0.835 1.0}
+
+# Pins
+set pin_layer_west_east M4
+set pin_layer_north_south M5
+set pin_pitch_west_east 0.432
+set pin_pitch_north 0.528
+set pin_pitch_south 0.768
+set pin_length 0.24
+
+# Routing layers
+set signal_layer_bottom M2
+set signal_layer_top M7
+set reserved_layers {M6 M7}
+set reserved_every 4
+
+# Power grid
+set rail_width 0.018
+set m8_width 0.2
+set m8_pitch 5.4
+set m9_width 1.6
+set m9_spacing 1.6
+set m9_pitch 10.8
+
+# Drop row pieces too short to hold a strap of each net
+set row_min_width [expr {$m9_pitch + $m9_width + 0.2}]
+
+# Padding
+set padding_sites 1
+set padding_signal_pins 5
+
+# Placement
+set place_density 0.60
+set scan_chains 16
+set scan_unit_chains 1
