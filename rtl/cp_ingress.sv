@@ -1,0 +1,436 @@
+// Sector ingress and beat issue
+
+module cp_ingress
+  import cp_pkg::*;
+#(
+  parameter int WAYS = 4
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              sec_valid,
+  output logic              sec_ready,
+  input  logic [31:0]       sec_data,
+  input  logic              sec_last,
+  input  logic              sec_cfg,
+  input  logic [39:0]       sec_lba,
+
+  input  logic              pack_stall,
+  output logic              advance,
+
+  output logic [3:0]        hash_valid,
+  output logic [3:0][8:0]   hash_bucket,
+  output logic [3:0][3:0]   hash_tag,
+
+  output logic              bank_first,
+  output logic [9:0]        bank_word,
+  output logic              bank_parity,
+  output logic [2:0]        bank_depth,
+
+  output logic              lane_row_done,
+  output logic              lane_enable,
+  output logic [127:0]      hist_row,
+  output logic [7:0]        hist_index,
+  output logic [407:0]      verify_window,
+  output logic [9:0]        verify_word,
+
+  output logic              res_data,
+  output logic              res_marker,
+  output logic [9:0]        res_word,
+  output logic              res_first,
+  output logic              res_last,
+  output cp_desc_t          res_desc,
+  output logic [31:0]       res_bytes
+);
+
+  // Window positions of each stage
+  localparam int HASH_STAGE   = CP_HASH_BEATS;
+  localparam int BANK_STAGE   = HASH_STAGE + CP_XBAR_BEATS;
+  localparam int CAND_STAGE   = BANK_STAGE + CP_BANK_BEATS;
+  localparam int DEPTH_STAGE  = CAND_STAGE - 1;
+  localparam int VERIFY_STAGE = CAND_STAGE + 1;
+  localparam int RESULT_STAGE = CP_FRONT_BEATS;
+
+  // The verify stage compares bytes from 32 behind to 18 ahead of its word
+  localparam int WINDOW_WORDS = VERIFY_STAGE + 9;
+
+  localparam int DRAIN_BITS = $clog2(CP_DRAIN_BEATS + 1);
+
+  function automatic logic [2:0] limit_depth(input logic [2:0] value);
+    if (value == 3'd0) begin
+      return 3'd1;
+    end else if (int'(value) > WAYS) begin
+      return 3'(WAYS);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [3:0] limit_size(input logic [3:0] value);
+    if (value == 4'd0 || value > 4'd8) begin
+      return 4'd8;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [3:0] limit_count(input logic [3:0] value);
+    if (value == 4'd0 || value > 4'd12) begin
+      return 4'd12;
+    end
+    return value;
+  endfunction
+
+  // Skid buffer
+  typedef struct packed {
+    logic [39:0] lba;
+    logic        cfg;
+    logic        last;
+    logic [31:0] data;
+  } skid_entry_t;
+
+  skid_entry_t head;
+  logic [1:0]  skid_count;
+  logic [1:0]  skid_count_next;
+  logic        skid_head;
+  logic        skid_tail;
+  logic        ready_q;
+  logic        push;
+  logic        pop;
+
+  assign sec_ready       = ready_q & rst_n;
+  assign push            = sec_valid & sec_ready;
+  assign skid_count_next = skid_count + 2'(push) - 2'(pop);
+
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    logic        gclk;
+    skid_entry_t entry;
+
+    cp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (skid_tail == 1'(i))),
+      .rst_n       (rst_n),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= '{lba: sec_lba, cfg: sec_cfg, last: sec_last, data: sec_data};
+      end
+    end
+  end
+
+  assign head = skid_head ? g_skid[1].entry : g_skid[0].entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= '0;
+      skid_head  <= 1'b0;
+      skid_tail  <= 1'b0;
+      ready_q    <= 1'b1;
+    end else begin
+      skid_count <= skid_count_next;
+      skid_head  <= skid_head ^ pop;
+      skid_tail  <= skid_tail ^ push;
+      ready_q    <= (skid_count_next != 2'd2);
+    end
+  end
+
+  // Packet state
+  logic [9:0] word_index;
+  logic       in_sector;
+  logic       parity;
+  logic       bad_seen;
+  logic       last_bad;
+
+  logic       cfg_enable;
+  logic [2:0] cfg_depth;
+  logic [3:0] cfg_size;
+  logic [3:0] cfg_count;
+
+  logic [39:0] desc_lba;
+  logic        desc_enable;
+  logic [2:0]  desc_depth;
+  logic [3:0]  desc_size;
+  logic [3:0]  desc_count;
+
+  logic [DRAIN_BITS-1:0] drain_left;
+
+  assign in_sector = (word_index != 10'd0);
+
+  // Classify the head word
+  logic       head_word;
+  logic       head_config;
+  logic [3:0] new_size;
+  logic [3:0] new_count;
+  logic       new_marker;
+  logic       data_beat;
+  logic       marker_beat;
+  logic       drain_beat;
+  logic       config_take;
+  logic       last_word;
+
+  assign head_word   = (skid_count != 2'd0) & (in_sector | ~head.cfg);
+  assign head_config = (skid_count != 2'd0) & ~in_sector & head.cfg;
+  assign new_size    = limit_size(head.data[7:4]);
+  assign new_count   = limit_count(head.data[11:8]);
+  assign new_marker  = head.data[12] | (new_size != cfg_size) | (new_count != cfg_count);
+
+  // Issue one beat, sector words first. No beat in reset, so the macros stay idle.
+  assign data_beat   = head_word & ~pack_stall;
+  assign marker_beat = head_config & new_marker & ~pack_stall;
+  assign drain_beat  = ~in_sector & (drain_left != '0) & ~head_word & ~(head_config & new_marker)
+                     & ~pack_stall;
+  assign advance     = rst_n & (data_beat | marker_beat | drain_beat);
+
+  assign config_take = head_config & (~new_marker | ~pack_stall);
+  assign pop         = data_beat | config_take;
+  assign last_word   = data_beat & (word_index == 10'd1023);
+
+  // Configuration registers
+  logic config_clk;
+
+  cp_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_take),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (!rst_n) begin
+      cfg_enable <= 1'b1;
+      cfg_depth  <= 3'(WAYS);
+      cfg_size   <= 4'd8;
+      cfg_count  <= 4'd12;
+    end else begin
+      cfg_enable <= head.data[0];
+      cfg_depth  <= limit_depth(head.data[3:1]);
+      cfg_size   <= new_size;
+      cfg_count  <= new_count;
+    end
+  end
+
+  // Word count and sector checks
+  logic word_clk;
+
+  cp_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (data_beat),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (!rst_n) begin
+      word_index <= '0;
+      parity     <= 1'b0;
+      bad_seen   <= 1'b0;
+      last_bad   <= 1'b0;
+    end else begin
+      word_index <= word_index + 10'd1;
+      parity     <= parity ^ ~in_sector;
+      bad_seen   <= (in_sector & bad_seen) | head.last;
+      if (word_index == 10'd1023) begin
+        last_bad <= bad_seen | ~head.last;
+      end
+    end
+  end
+
+  // Descriptor of the sector in hand
+  logic desc_clk;
+
+  cp_clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (data_beat & ~in_sector),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gclk        (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    if (!rst_n) begin
+      desc_lba    <= '0;
+      desc_enable <= 1'b0;
+      desc_depth  <= '0;
+      desc_size   <= '0;
+      desc_count  <= '0;
+    end else begin
+      desc_lba    <= head.lba;
+      desc_enable <= cfg_enable;
+      desc_depth  <= cfg_depth;
+      desc_size   <= cfg_size;
+      desc_count  <= cfg_count;
+    end
+  end
+
+  // Drain count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_left <= '0;
+    end else if (last_word | marker_beat) begin
+      drain_left <= DRAIN_BITS'(CP_DRAIN_BEATS);
+    end else if (drain_beat) begin
+      drain_left <= drain_left - DRAIN_BITS'(1);
+    end
+  end
+
+  // Byte window and beat information, shifted on every beat
+  logic beat_clk;
+
+  cp_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gclk        (beat_clk)
+  );
+
+  logic [WINDOW_WORDS-1:0][31:0] window;
+  logic [RESULT_STAGE:0]         beat_data;
+  logic [RESULT_STAGE:0]         beat_marker;
+  logic [RESULT_STAGE:0][9:0]    beat_word;
+  logic [BANK_STAGE:0]           beat_parity;
+  logic [CAND_STAGE:0]           beat_enable;
+  logic [DEPTH_STAGE:0][2:0]     beat_depth;
+
+  always_ff @(posedge beat_clk) begin
+    if (!rst_n) begin
+      window      <= '0;
+      beat_data   <= '0;
+      beat_marker <= '0;
+      beat_word   <= '0;
+      beat_parity <= '0;
+      beat_enable <= '0;
+      beat_depth  <= '0;
+    end else begin
+      window      <= {window[WINDOW_WORDS-2:0], head.data};
+      beat_data   <= {beat_data[RESULT_STAGE-1:0], data_beat};
+      beat_marker <= {beat_marker[RESULT_STAGE-1:0], marker_beat};
+      beat_word   <= {beat_word[RESULT_STAGE-1:0], word_index};
+      beat_parity <= {beat_parity[BANK_STAGE-1:0], parity ^ ~in_sector};
+      beat_enable <= {beat_enable[CAND_STAGE-1:0], in_sector ? desc_enable : cfg_enable};
+      beat_depth  <= {beat_depth[DEPTH_STAGE-1:0], in_sector ? desc_depth : cfg_depth};
+    end
+  end
+
+  // Hash the four positions of a word once the next word is in
+  logic [63:0] hash_bytes;
+
+  assign hash_bytes = {window[HASH_STAGE-2], window[HASH_STAGE-1]};
+
+  always_ff @(posedge beat_clk) begin
+    if (!rst_n) begin
+      hash_valid  <= '0;
+      hash_bucket <= '0;
+      hash_tag    <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        logic [31:0] x;
+        logic [12:0] h;
+        x = hash_bytes[8*k +: 32];
+        h = 13'(x ^ (x >> 11) ^ (x >> 21));
+        hash_valid[k]  <= beat_data[HASH_STAGE-1] & ((k == 0) | (beat_word[HASH_STAGE-1] != 10'd1023));
+        hash_bucket[k] <= h[12:4];
+        hash_tag[k]    <= h[3:0];
+      end
+    end
+  end
+
+  // Stage taps
+  assign bank_first  = beat_data[BANK_STAGE] & (beat_word[BANK_STAGE] == 10'd0);
+  assign bank_word   = beat_word[BANK_STAGE];
+  assign bank_parity = beat_parity[BANK_STAGE];
+  assign bank_depth  = beat_depth[DEPTH_STAGE];
+  assign lane_enable = beat_enable[CAND_STAGE];
+  assign verify_word = beat_word[VERIFY_STAGE];
+
+  // Rows complete on words 3, 7, 11 and so on
+  assign lane_row_done = beat_data[CAND_STAGE] & (beat_word[CAND_STAGE][1:0] == 2'd3);
+
+  // The last byte of the newest word is beyond every lane's reach
+  for (genvar j = 0; j < 12; j++) begin : g_verify
+    assign verify_window[32*j +: 32] = window[VERIFY_STAGE + 8 - j];
+  end
+  assign verify_window[407:384] = window[VERIFY_STAGE - 4][23:0];
+
+  // Hold each completed history row until every lane has written it
+  logic row_clk;
+
+  cp_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (advance & beat_data[CAND_STAGE-1] & (beat_word[CAND_STAGE-1][1:0] == 2'd3)),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gclk        (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (!rst_n) begin
+      hist_row   <= '0;
+      hist_index <= '0;
+    end else begin
+      hist_row   <= {window[CAND_STAGE-1], window[CAND_STAGE], window[CAND_STAGE+1], window[CAND_STAGE+2]};
+      hist_index <= beat_word[CAND_STAGE-1][9:2];
+    end
+  end
+
+  // Results toward the encoder
+  logic res_bad;
+
+  always_ff @(posedge beat_clk) begin
+    if (!rst_n) begin
+      res_first <= 1'b0;
+      res_last  <= 1'b0;
+      res_bad   <= 1'b0;
+    end else begin
+      res_first <= beat_data[RESULT_STAGE-1] & (beat_word[RESULT_STAGE-1] == 10'd0);
+      res_last  <= beat_data[RESULT_STAGE-1] & (beat_word[RESULT_STAGE-1] == 10'd1023);
+      res_bad   <= beat_data[RESULT_STAGE-1] & (beat_word[RESULT_STAGE-1] == 10'd1023) & last_bad;
+    end
+  end
+
+  logic        res_desc_clk;
+  logic [39:0] res_lba;
+  logic        res_enable;
+  logic [2:0]  res_depth;
+  logic [3:0]  res_size;
+  logic [3:0]  res_count;
+
+  cp_clock_gate u_res_desc_gate (
+    .clk         (clk),
+    .enable      (advance & beat_data[RESULT_STAGE-1] & (beat_word[RESULT_STAGE-1] == 10'd0)),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gclk        (res_desc_clk)
+  );
+
+  // The sector in hand still owns the descriptor, as the next one is 1,024 beats away
+  always_ff @(posedge res_desc_clk) begin
+    if (!rst_n) begin
+      res_lba    <= '0;
+      res_enable <= 1'b0;
+      res_depth  <= '0;
+      res_size   <= '0;
+      res_count  <= '0;
+    end else begin
+      res_lba    <= desc_lba;
+      res_enable <= desc_enable;
+      res_depth  <= desc_depth;
+      res_size   <= desc_size;
+      res_count  <= desc_count;
+    end
+  end
+
+  assign res_desc  = '{lba: res_lba, enable: res_enable, depth: res_depth, cw_size: res_size,
+                       cw_count: res_count, bad: res_bad};
+  assign res_data   = beat_data[RESULT_STAGE];
+  assign res_marker = beat_marker[RESULT_STAGE];
+  assign res_word   = beat_word[RESULT_STAGE];
+  assign res_bytes  = window[RESULT_STAGE];
+
+endmodule
