@@ -47,7 +47,8 @@ way.
      - The FIFO word has no bit for ``unit_last`` or ``unit_abort``, and the
        read side cannot count words.
      - high
-     - A 128 x 2 flop column on the FIFO's pointers carries the flags.
+     - A flop column on the FIFO's pointers carries ``unit_last``. The
+       abort flag needs no column, see A4.
      - ``test=geometry`` (every ``unit_last`` checked), sign-off crossings
    * - R5
      - Gated stages do not tick during reset, and a reset just before an
@@ -162,3 +163,11 @@ way.
      - The encoder holds parse decisions and bytes for four more words, so
        every run header carries its final length.
      - Every model-exact run
+   * - A4
+     - The plan's 128 x 2 flag column carries ``unit_abort`` through the
+       FIFO, but with a reset of either pin emptying both sides no aborted
+       word is ever written, so the second bit would be dead logic.
+     - low
+     - The column is one bit wide (``unit_last``). The unit port makes the
+       abort marker itself after every reset.
+     - ``test=reset``, ``test=geometry``

@@ -52,8 +52,7 @@ packer              ``cp_packer``    Bit offset, 64-bit words, unit cuts, flush 
                                      map record fields
 map delta           ``cp_map_delta`` Output register of the ``map_`` port
 unit FIFO           ``cp_unit_fifo`` Two-clock FIFO around the 128 x 64 macro, with a
-                                     128 x 2 flop column for ``unit_last`` and
-                                     ``unit_abort``
+                                     128 x 1 flop column for ``unit_last``
 unit output         ``cp_unit_out``  Output register of the ``unit_`` port, abort marker
 =================== ================ =====================================================
 

@@ -1,0 +1,56 @@
+include = "signoff/coronet_pua.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/coronet_pua.v"
+def = "build/flow/final/coronet_pua.def"
+gds = "build/flow/final/coronet_pua.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# port environment beyond the specification's budgets
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_L"
+
+# sec_ready leaves on the ingress budget, since the write buffer samples it with the data
+[[timing.port]]
+name = "sec_ready"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
