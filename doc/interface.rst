@@ -209,6 +209,10 @@ reset synchronizer, whose two flops are cleared asynchronously by the AND of
 other flop resets synchronously from its domain's synchronizer, and every
 clock gate is enabled while its domain is in reset.
 
+With ``scan_mode`` at 1 each synchronizer passes the ANDed pins straight
+through, so the logic enters and leaves reset with the pins. The reset pins
+must then be held high while scan chains shift.
+
 While either reset is asserted, ``sec_ready``, ``map_valid`` and
 ``unit_valid`` are low, because each is ANDed with its synchronizer output,
 which asserts asynchronously. So no word is taken in the cycle in which a
