@@ -129,3 +129,96 @@ macros take a 10% derate and every figure that rests on them is an
 estimate. The project writes its own Verilog models of both macros. Read
 during write on one address returns the old word, and the design never uses
 it.
+
+Floorplan
+---------
+
+The block is a 5:1 strip between the FTL map engine on the north edge and
+the DRAM controller on the south edge. Sectors enter on the west short edge,
+units leave on the east short edge and map records go north. The outline is
+sized from the synthesized netlist so that standard cells (with scan flops)
+and macros cover 50% of the core:
+
+================================ ================== =======================
+Item                             Value              Source
+================================ ================== =======================
+Synthesized cells (WAYS = 4)     20,830             synthesis, runs table
+Cell area, with scan flops       3,360 um2          3,045 um2 + 315 um2 swap
+Macro area                       7,022 um2          four 256 x 128, five
+                                                    128 x 64
+Core                             321.8 x 64.5 um    50.0% utilization
+Die                              324.0 x 66.7 um    1.08 um margin
+Middle band                      27.1 um            core less the macro rows
+================================ ================== =======================
+
+The synthesized count lies well below the planned 50,000 cells at every
+legal WAYS (20,132 at three ways, 20,830 at four, 20,595 at five), so the
+core is smaller than the plan's first cut of 360 x 72 um. The count is a
+property of the architecture as built, and no logic is added to reach a
+size.
+
+The 256 x 128 RAMs are 84 um long, longer than the short side, so they lie
+turned along the long edges with their pins facing the middle band. From
+west to east:
+
+============= ======================== ================================== ========================
+x (um)        North edge               Middle band                        South edge
+============= ======================== ================================== ========================
+0 to 31       ``sec_`` pins at the     skid buffer, parse, byte window,   test pins
+              west edge                hash
+31 to 99      banks 0 and 1, turned,   crossbar, bank read-modify-write   banks 2 and 3, turned,
+              pins down                and forwarding                     pins up
+99 to 270     history RAMs of lanes 0  lanes 0 to 3 under their RAMs,     history RAMs of lanes 2
+              and 1, pins down         byte window along the centre       and 3, pins up,
+                                                                          ``clk_core`` pin at the
+                                                                          middle
+270 to 324    ``map_`` pins            token encoder, packer, map delta,  FIFO, turned, pins up
+                                       unit-domain logic, ``unit_`` pins
+                                       at the east edge
+============= ======================== ================================== ========================
+
+Each lane sits against the read pins of its RAM, so the four 128-bit read
+buses stay short, and only the byte window and the lane results cross the
+band. Macros get a 2 um halo that the standard cells do not enter.
+
+Manufacturing rules
+-------------------
+
+The fab's yield review sets three rules, applied by script from the kit at
+build time:
+
+* Clock nets above the leaf buffers route on M5 and M6 only.
+* Scan flops, clock gates and every cell with five or more signal pins get
+  one site of padding on each side.
+* Every fourth track on M6 and M7 is reserved for chip nets that cross the
+  strip. Routing blockages on those tracks are made from the kit's track
+  grid, and the block's abstract leaves them free.
+
+Signals route on M1 to M7 and power on M8 and M9. The M9 straps run north
+to south and are the block's supply pins, and the M8 straps run east to
+west. Rows repeat every 0.27 um and reserved M6 tracks every 0.256 um, so a
+straight stack from a strap to a rail would land on a reserved track on
+about half of the rows. Each rail stack is therefore jogged: V1 to V4 at
+the rail, a short M5 segment to the nearest free M6 track, then V5 to V8.
+The grid script counts the stacks on every rail and every macro supply net
+and stops when one has none.
+
+Budgets
+-------
+
+================================= ===============================================
+Item                              Budget
+================================= ===============================================
+``clk_core`` path                 1.111 ns less 33 ps uncertainty and 5% OCV
+``clk_unit`` path                 1.876 ns less 56 ps uncertainty and 5% OCV
+Ingress (``sec_`` inputs)         500 ps outside, 578 ps inside
+Map delta (``map_`` outputs)      445 ps outside, 633 ps inside
+Unit stream (``unit_`` ports)     940 ps outside, 880 ps inside
+Bank and history read             218 ps access (typical view, 10% derate)
+Output rate                       4.26 GB/s out against 3.6 GB/s in
+FIFO                              128 words, about 128 unit cycles of stall
+                                  before the pipeline stops
+Scan                              16 chains, about 280 flops a chain
+Clock insertion, skew             350 ps, 80 ps per domain at SS
+SLVT share                        35% of cells at most
+================================= ===============================================
