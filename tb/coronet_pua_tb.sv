@@ -18,6 +18,8 @@ module coronet_pua_tb;
   localparam int CUT_AFTER_WORDS = 1;
   localparam int CUT_AFTER_RECORD = 2;
   localparam int CUT_FIFO_FULL = 3;
+  localparam int CUT_UNIT_WORDS = 4;
+  localparam int CUT_AT_RECORD = 5;
 
   localparam int PIN_CORE = 1;
   localparam int PIN_UNIT = 2;
@@ -27,6 +29,8 @@ module coronet_pua_tb;
   localparam real EDGE_MARGIN = 0.15;
   localparam longint PROGRESS_LIMIT = 30000;
   localparam longint CUT_WAIT_LIMIT = 8000;
+  localparam int HELD_WORDS_SETTLE = 300;
+  localparam int NOT_CHECKED = 16'hFFFF;
 
   // ports
   logic clk_core = 1'b0;
@@ -104,6 +108,10 @@ module coronet_pua_tb;
   int seg_param [MAX_SEGMENTS];
   int seg_hold [MAX_SEGMENTS];
   int seg_min_discards [MAX_SEGMENTS];
+  int seg_max_discards [MAX_SEGMENTS];
+  int seg_records_needed [MAX_SEGMENTS];
+  int seg_units_at_cut [MAX_SEGMENTS];
+  bit seg_scan [MAX_SEGMENTS];
 
   // run state
   real core_period = 1.111;
@@ -186,8 +194,8 @@ module coronet_pua_tb;
   endtask
 
   // image access
-  function automatic logic [127:0] segment_line(int segment, int half);
-    return image[4 + 2 * segment + half];
+  function automatic logic [127:0] segment_line(int segment, int part);
+    return image[4 + 3 * segment + part];
   endfunction
 
   function automatic logic [127:0] packet_line(int packet);
@@ -204,6 +212,13 @@ module coronet_pua_tb;
     logic [127:0] line;
     line = packet_line(packet);
     return line[40] ? 1 : 1024;
+  endfunction
+
+  // first word sent of a packet, above 0 where the source ignored a reset
+  function automatic int packet_start(int packet);
+    logic [127:0] line;
+    line = packet_line(packet);
+    return line[40] ? 0 : int'(line[121:112]);
   endfunction
 
   // load the case
@@ -254,13 +269,19 @@ module coronet_pua_tb;
       seg_param[segment] = int'(line[95:80]);
       seg_hold[segment] = int'(line[111:96]);
       seg_min_discards[segment] = int'(line[127:112]);
+      line = segment_line(segment, 2);
+      seg_records_needed[segment] = int'(line[31:0]);
+      seg_units_at_cut[segment] = int'(line[47:32]);
+      seg_scan[segment] = line[48];
+      seg_max_discards[segment] = int'(line[79:64]);
       seg_unit_words[segment] = 0;
       for (int entry = 0; entry < seg_unit_entries[segment]; entry++) begin
         line = image[unit_base + seg_first_unit[segment] + entry];
         seg_unit_words[segment] += int'(line[127:96]);
       end
-      $display("segment %0d: %0d packets, %0d unit words, %0d records, cut kind %0d", segment,
-               seg_packets[segment], seg_unit_words[segment], seg_records[segment], seg_cut[segment]);
+      $display("segment %0d: %0d packets, %0d unit words, %0d records, cut kind %0d%s", segment,
+               seg_packets[segment], seg_unit_words[segment], seg_records[segment], seg_cut[segment],
+               seg_scan[segment] ? " with scan_mode" : "");
     end
   endtask
 
@@ -297,7 +318,7 @@ module coronet_pua_tb;
       sec_lba <= {noise[7:0], noise};
     end else begin
       sec_data <= sector_word(int'(packet[95:64]), drive_word);
-      sec_cfg <= (drive_word != 0) && packet[44] && noise[1];
+      sec_cfg <= (drive_word != packet_start(drive_packet)) && packet[44] && noise[1];
       if (drive_word == 1023) sec_last <= !packet[42];
       else sec_last <= packet[43] && (drive_word == int'(packet[105:96]));
       if (drive_word == 0) sec_lba <= packet[39:0];
@@ -318,7 +339,7 @@ module coronet_pua_tb;
     logic [127:0] packet;
     packet = packet_line(drive_packet);
     drive_idle = 0;
-    if (drive_word == 0) begin
+    if (drive_word == packet_start(drive_packet)) begin
       drive_idle = int'(packet[63:48]);
     end else if (packet[41] && bubble_rate > 0) begin
       core_random = shuffle(core_random);
@@ -337,7 +358,7 @@ module coronet_pua_tb;
         drive_restart = 1'b0;
         drive_packet = seg_first_packet[drive_segment];
         drive_end = drive_packet + seg_packets[drive_segment];
-        drive_word = 0;
+        drive_word = packet_start(drive_packet);
         drive_idle = 0;
         drive_done = 1'b0;
         segment_accepted = 0;
@@ -371,6 +392,7 @@ module coronet_pua_tb;
             end
             drive_packet++;
             drive_word = 0;
+            if (drive_packet != drive_end) drive_word = packet_start(drive_packet);
           end
           if (drive_packet == drive_end) drive_done = 1'b1;
           else next_idle();
@@ -452,6 +474,13 @@ module coronet_pua_tb;
             end
           end
           open_bytes = 0;
+        end
+
+        // stop taking words once the case's word count has left
+        if (seg_cut[unit_segment] == CUT_UNIT_WORDS && unit_words == longint'(seg_param[unit_segment])) begin
+          unit_stall = 1'b1;
+          $display("[%0t] segment %0d: unit_ready held low after %0d words, %0d whole units", $realtime,
+                   unit_segment, unit_words, whole_units);
         end
       end
 
@@ -605,7 +634,39 @@ module coronet_pua_tb;
     $display("[%0t] segment %0d starts", $realtime, segment);
   endtask
 
-  task automatic release_reset(input int hold);
+  // check that each domain leaves reset on its synchronizer's second edge, or with the pins under scan_mode
+  task automatic check_release(input bit scan);
+    if (scan) begin
+      #0.01;
+      if (sec_ready !== 1'b1) fail("sec_ready still low just after the reset ends with scan_mode high");
+      if (unit_valid !== 1'b1) fail("no abort marker on offer just after the reset ends with scan_mode high");
+      repeat (16) @(posedge clk_core);
+      wait_quiet();
+      scan_mode = 1'b0;
+      $display("[%0t] scan_mode low", $realtime);
+    end else begin
+      fork
+        begin
+          @(posedge clk_core);
+          #0.01;
+          if (sec_ready !== 1'b0) fail("sec_ready high one core edge after the reset ends");
+          @(posedge clk_core);
+          #0.01;
+          if (sec_ready !== 1'b1) fail("sec_ready still low two core edges after the reset ends");
+        end
+        begin
+          @(posedge clk_unit);
+          #0.01;
+          if (unit_valid !== 1'b0) fail("unit_valid high one unit edge after the reset ends");
+          @(posedge clk_unit);
+          #0.01;
+          if (unit_valid !== 1'b1) fail("no abort marker on offer two unit edges after the reset ends");
+        end
+      join
+    end
+  endtask
+
+  task automatic release_reset(input int hold, input bit scan);
     repeat (hold) @(posedge clk_core);
     wait_quiet();
     rst_core_n = 1'b1;
@@ -614,17 +675,11 @@ module coronet_pua_tb;
     if (sec_valid !== 1'b1) fail("no sector word on offer as the reset ends");
     $display("[%0t] reset released with the next packet's first word offered", $realtime);
     fork
-      begin
-        int waited;
-        waited = 0;
-        while (sec_ready !== 1'b1 && waited < 64) begin
-          @(posedge clk_core);
-          waited++;
-        end
-        if (sec_ready !== 1'b1) fail("sec_ready stays low 64 cycles after the reset ends");
-      end
+      check_release(scan);
     join_none
   endtask
+
+  longint record_cycle = -1;
 
   task automatic wait_cut_condition(input int segment);
     longint idle_since;
@@ -641,6 +696,8 @@ module coronet_pua_tb;
           if (unit_words > 0) unit_stall = 1'b1;
           reached = unit_stall && stall_run >= seg_param[segment];
         end
+        CUT_UNIT_WORDS: reached = unit_stall && map_count >= seg_records_needed[segment];
+        CUT_AT_RECORD: reached = (map_valid === 1'b1) && (map_count == seg_param[segment]);
         default: fail($sformatf("segment %0d: unknown cut kind %0d", segment, seg_cut[segment]));
       endcase
       if (drive_done && idle_since < 0) idle_since = core_cycle;
@@ -649,6 +706,16 @@ module coronet_pua_tb;
       end
     end
     if (seg_cut[segment] == CUT_AFTER_RECORD) repeat (2) @(posedge clk_core);
+    if (seg_cut[segment] == CUT_AT_RECORD) record_cycle = core_cycle;
+
+    // let the held unit's words settle in the FIFO
+    if (seg_cut[segment] == CUT_UNIT_WORDS) begin
+      repeat (HELD_WORDS_SETTLE) @(posedge clk_core);
+      if (map_count != seg_records_needed[segment]) begin
+        fail($sformatf("segment %0d: %0d records while the unit port was held, the case expects %0d", segment,
+                       map_count, seg_records_needed[segment]));
+      end
+    end
   endtask
 
   task automatic cut_segment(input int segment);
@@ -657,6 +724,14 @@ module coronet_pua_tb;
     int waited;
     string pin_name;
     pin_name = seg_pin[segment] == PIN_UNIT ? "rst_unit_n" : "rst_core_n";
+
+    // raise scan_mode a cycle ahead, which changes nothing while the pins are high
+    if (seg_scan[segment]) begin
+      wait_quiet();
+      scan_mode = 1'b1;
+      $display("[%0t] scan_mode high", $realtime);
+      @(posedge clk_core);
+    end
 
     // assert the reset while a word is offered
     waited = 0;
@@ -672,6 +747,10 @@ module coronet_pua_tb;
              seg_records[segment]);
     drive_pin(seg_pin[segment], 1'b0);
     check_closed(pin_name);
+    if (seg_cut[segment] == CUT_AT_RECORD) begin
+      if (core_cycle != record_cycle) fail($sformatf("segment %0d: the reset missed the record's cycle", segment));
+      $display("[%0t] %s asserted in the cycle of record %0d", $realtime, pin_name, map_count);
+    end
 
     // apply the receiver's rule to what came out before the reset
     apply_abort_rule(segment, kept, discarded);
@@ -681,9 +760,17 @@ module coronet_pua_tb;
       fail($sformatf("segment %0d: %0d records discarded, the case needs at least %0d", segment, discarded,
                      seg_min_discards[segment]));
     end
+    if (seg_max_discards[segment] != NOT_CHECKED && discarded > seg_max_discards[segment]) begin
+      fail($sformatf("segment %0d: %0d records discarded, the case allows %0d", segment, discarded,
+                     seg_max_discards[segment]));
+    end
+    if (seg_units_at_cut[segment] != NOT_CHECKED && whole_units != seg_units_at_cut[segment]) begin
+      fail($sformatf("segment %0d: %0d whole units received before the reset, the case expects %0d", segment,
+                     whole_units, seg_units_at_cut[segment]));
+    end
 
     start_segment(segment + 1);
-    release_reset(seg_hold[segment]);
+    release_reset(seg_hold[segment], seg_scan[segment]);
   endtask
 
   task automatic finish_segment(input int segment);
@@ -719,7 +806,7 @@ module coronet_pua_tb;
     check_closed("power-on reset");
     last_progress = core_cycle;
     start_segment(0);
-    release_reset(10);
+    release_reset(10, 1'b0);
 
     for (int segment = 0; segment < segment_count; segment++) begin
       if (seg_cut[segment] == CUT_NONE) begin

@@ -28,9 +28,13 @@ CUT_NONE = 0
 CUT_AFTER_WORDS = 1
 CUT_AFTER_RECORD = 2
 CUT_FIFO_FULL = 3
+CUT_UNIT_WORDS = 4
+CUT_AT_RECORD = 5
 
 PIN_CORE = 1
 PIN_UNIT = 2
+
+NOT_CHECKED = 0xFFFF
 
 
 # sector contents
@@ -86,6 +90,67 @@ def continue_pattern(pattern, phase, rng):
     return head + text_sector(rng)[:model.SECTOR_BYTES - 256]
 
 
+def token_starts(data):
+    """Map from position to the token that the model starts there."""
+    candidate, _ = model.find_candidates(data, WAYS, WAYS)
+    matches, _ = model.find_matches(data, candidate, 1)
+    starts = {}
+    p = 0
+    for token in model.parse(matches):
+        if token[0] == 'lit':
+            starts[token[1]] = token
+            p = token[1] + 1
+        else:
+            starts.setdefault(p, token)
+            p += token[2]
+    return starts
+
+
+def row_end_sector(rng, phases):
+    """Random sector with far matches on lane 3 that run to the end of the candidate's row.
+
+    The bytes after each match are zero, as is the fill that a row read shifts in, so a lane that
+    compares past the row end finds a longer match than the model."""
+    data = bytearray(random_sector(rng))
+    planted = []
+    used = []
+    for phase in phases:
+        length = 16 - phase
+        for _ in range(400):
+            source = 16 * rng.randrange(2, 230) + phase
+            target = source + rng.randrange(40, 300)
+            target += (3 - target) % 4
+            span = (source - 4, target + length + 8)
+            if target + length + 4 >= model.SECTOR_BYTES:
+                continue
+            if any(span[0] < end and start < span[1] for start, end in used):
+                continue
+
+            # plant it, and keep it only if the model takes every planted match
+            trial = bytearray(data)
+            trial[source:source + length] = trial[target:target + length]
+            trial[target + length:target + length + 4] = bytes(4)
+            starts = token_starts(bytes(trial))
+            wanted = planted + [(target, target - source, length)]
+            if all(starts.get(p) == ('match', offset, size) for p, offset, size in wanted):
+                data = trial
+                planted = wanted
+                used.append(span)
+                break
+        else:
+            raise SystemExit('no place for a row-end match of phase %d' % phase)
+    return bytes(data)
+
+
+def same_hash_words(rng):
+    """Two different 4-byte values with the same bucket and tag."""
+    first = rng.getrandbits(32).to_bytes(4, 'little')
+    while True:
+        second = rng.getrandbits(32).to_bytes(4, 'little')
+        if second != first and model.position_hash(second, 0) == model.position_hash(first, 0):
+            return first, second
+
+
 def any_sector(rng):
     kind = rng.choice(['zero', 'random', 'text', 'text', 'pattern', 'runs', 'sparse', 'mixed'])
     if kind == 'zero':
@@ -110,12 +175,17 @@ def config_word(enable=1, depth=WAYS, size=8, count=12, flush=0, junk=0):
 # one stretch of traffic between resets
 
 class Segment:
-    def __init__(self, cut=CUT_NONE, pin=0, param=0, hold=6, min_discards=0):
+    def __init__(self, cut=CUT_NONE, pin=0, param=0, hold=6, min_discards=0, records_needed=0,
+                 units_at_cut=NOT_CHECKED, max_discards=NOT_CHECKED, scan=0):
         self.cut = cut
         self.pin = pin
         self.param = param
         self.hold = hold
         self.min_discards = min_discards
+        self.records_needed = records_needed
+        self.units_at_cut = units_at_cut
+        self.max_discards = max_discards
+        self.scan = scan
         self.packets = []
         self.block = model.Block(WAYS)
         self.record_ends = []
@@ -127,13 +197,47 @@ class Segment:
     def sector(self, data, lba, gap=0, bubbles=0, missing_last=0, early_last=None, cfg_noise=0):
         bad = bool(missing_last or early_last is not None)
         self.packets.append({'config': 0, 'data': data, 'lba': lba, 'gap': gap, 'bubbles': bubbles,
-                             'missing_last': missing_last, 'early_last': early_last, 'cfg_noise': cfg_noise})
+                             'missing_last': missing_last, 'early_last': early_last, 'cfg_noise': cfg_noise,
+                             'start': 0})
         record = self.block.sector(lba, data, bad)
         self.record_ends.append((record, self.block.packer.fill))
         return record
 
+    def out_of_step(self, sectors, start):
+        """Sectors sent from word start of the first, after a reset that the source ignored.
+
+        The block counts its own 1,024-word packets from the first word it takes, so every packet
+        straddles two source sectors and is bad. Only whole packets of the block are modelled."""
+        for index, data in enumerate(sectors):
+            self.packets.append({'config': 0, 'data': data, 'lba': 0, 'gap': 0, 'bubbles': 0, 'missing_last': 0,
+                                 'early_last': None, 'cfg_noise': 0, 'start': start if index == 0 else 0})
+        stream = b''.join(sectors)[4 * start:]
+        whole = len(stream) // model.SECTOR_BYTES
+        for index in range(whole):
+            self.block.sector(0, stream[index * model.SECTOR_BYTES:(index + 1) * model.SECTOR_BYTES], True)
+        return whole * model.SECTOR_WORDS
+
     def data_words(self):
-        return sum(model.SECTOR_WORDS if not p['config'] else 1 for p in self.packets)
+        return sum(1 if p['config'] else model.SECTOR_WORDS - p['start'] for p in self.packets)
+
+    def unit_word_index(self, unit, word=0):
+        """Index on the unit port (abort marker included) of a word of a whole unit."""
+        seen = 0
+        for index, (_, last, abort) in enumerate(self.block.packer.words):
+            if seen == unit:
+                return index + word
+            if last and not abort:
+                seen += 1
+        raise SystemExit('unit %d is not in the model output' % unit)
+
+    def hold_in_unit(self, unit, records):
+        """Check that the given records describe bytes of that unit alone."""
+        unit_bytes = self.block.config.unit_bytes()
+        for record in records:
+            offset = record >> 64 & 0xFFFF
+            length = record >> 80 & 0xFFFF
+            if record >> 40 & 0xFFFFFF != unit or offset + length > unit_bytes:
+                raise SystemExit('a held sector does not lie inside unit %d' % unit)
 
     def check_round_trip(self):
         block = copy.deepcopy(self.block)
@@ -183,6 +287,7 @@ def packet_line(packet, data_index):
     line |= gap << 48
     line |= data_index << 64
     line |= (early or 0) << 96
+    line |= packet['start'] << 112
     return line
 
 
@@ -190,8 +295,9 @@ def packet_line(packet, data_index):
 #   line 0     segment count, then the first line of the packet, unit and record tables
 #   line 1     first sector data line, sector count, ready pattern, bubble rate, flags, watchdog cycles
 #   line 2     line count and format magic
-#   line 4     two lines per segment (tables, reset that ends it)
-#   packets    one line each: LBA, flags, gap, configuration word or sector index, early sec_last word
+#   line 4     three lines per segment (tables, reset that ends it, checks at the reset)
+#   packets    one line each: LBA, flags, gap, configuration word or sector index, early sec_last word,
+#              first word sent
 #   units      expected unit words with last, abort and a repeat count
 #   records    expected map records
 #   sectors    256 lines per distinct sector, word 4i+j in bits 32j+31..32j of line i
@@ -218,6 +324,8 @@ def build_image(case):
         segment_lines.append(first_record | (len(records) - first_record) << 32 | segment.cut << 64
                              | segment.pin << 72 | segment.param << 80 | segment.hold << 96
                              | segment.min_discards << 112)
+        segment_lines.append(segment.records_needed | segment.units_at_cut << 32 | segment.scan << 48
+                             | segment.max_discards << 64)
 
     packet_base = 4 + len(segment_lines)
     unit_base = packet_base + len(packets)
@@ -376,6 +484,18 @@ def tail(rng):
     segment.sector(zero_sector(), rng.getrandbits(40))
     segment.sector(zero_tail, rng.getrandbits(40))
     segment.sector(breaking, rng.getrandbits(40))
+
+    # the next sector opens with the hash twin of the last one's final bytes, back to back
+    first, second = same_hash_words(rng)
+    ending = first + random_sector(rng)[4:model.SECTOR_BYTES - 4] + second
+    opening = second + random_sector(rng)[4:]
+    segment.sector(ending, rng.getrandbits(40))
+    segment.sector(opening, rng.getrandbits(40))
+    segment.sector(ending, rng.getrandbits(40))
+    segment.sector(opening, rng.getrandbits(40), bubbles=1)
+
+    # far matches cut by the row end, with zero bytes behind them
+    segment.sector(row_end_sector(rng, [12, 4, 5, 6, 7, 12, 12, 4]), rng.getrandbits(40))
     segment.config(config_word(size=2, count=1, flush=1))
     return case
 
@@ -509,6 +629,58 @@ def reset(rng):
     segment.config(config_word(size=1, count=2))
     segment.sector(text_sector(rng), rng.getrandbits(40))
     segment.sector(text_sector(rng), rng.getrandbits(40))
+
+    # core reset just after a unit has left, with two small sectors of the next unit held in the FIFO
+    segment = case.segment(cut=CUT_UNIT_WORDS, pin=PIN_CORE, hold=5, records_needed=3)
+    segment.config(config_word(size=1, count=2))
+    segment.sector(text_sector(rng), rng.getrandbits(40))
+    segment.config(config_word(size=1, count=2, flush=1))
+    held_unit = segment.block.packer.unit
+    held = [segment.sector(pattern_sector(rng, 17), rng.getrandbits(40)) for _ in range(2)]
+    segment.hold_in_unit(held_unit, held)
+    segment.sector(random_sector(rng), rng.getrandbits(40))
+    segment.param = segment.unit_word_index(held_unit)
+    segment.units_at_cut = held_unit
+    segment.min_discards = segment.max_discards = 2
+
+    # unit reset with the last 100 words of a finished unit still in the FIFO
+    segment = case.segment(cut=CUT_UNIT_WORDS, pin=PIN_UNIT, hold=4, records_needed=3)
+    segment.config(config_word(size=1, count=2))
+    segment.sector(text_sector(rng), rng.getrandbits(40))
+    segment.config(config_word(size=1, count=2, flush=1))
+    held_unit = segment.block.packer.unit
+    held = [segment.sector(pattern_sector(rng, 17), rng.getrandbits(40)) for _ in range(2)]
+    segment.hold_in_unit(held_unit, held)
+    segment.config(config_word(size=1, count=2, flush=1))
+    segment.sector(random_sector(rng), rng.getrandbits(40))
+    segment.param = segment.unit_word_index(held_unit, segment.block.config.unit_bytes() // 8 - 100)
+    segment.units_at_cut = held_unit
+    segment.min_discards = segment.max_discards = 2
+
+    # resets in the cycle of a map record, one on each pin
+    for pin, record in ((PIN_CORE, 1), (PIN_UNIT, 0)):
+        segment = case.segment(cut=CUT_AT_RECORD, pin=pin, param=record, hold=3)
+        segment.config(config_word(size=1, count=2))
+        for _ in range(record + 2):
+            segment.sector(text_sector(rng), rng.getrandbits(40))
+
+    # resets with scan_mode high, which takes the synchronizers out of the path
+    for pin, words in ((PIN_UNIT, 1300), (PIN_CORE, 700)):
+        segment = case.segment(cut=CUT_AFTER_WORDS, pin=pin, param=words, hold=4, scan=1)
+        segment.sector(text_sector(rng), rng.getrandbits(40))
+        segment.sector(zero_sector(), rng.getrandbits(40))
+
+    # core reset after 500 words of a sector, then the source carries on from word 500
+    source = [text_sector(rng) for _ in range(4)]
+    segment = case.segment(cut=CUT_AFTER_WORDS, pin=PIN_CORE, param=model.SECTOR_WORDS + 500, hold=4)
+    segment.sector(random_sector(rng), rng.getrandbits(40))
+    segment.sector(source[0], rng.getrandbits(40))
+
+    # out of step until a clean reset after the block's third packet
+    segment = case.segment(cut=CUT_AFTER_WORDS, pin=PIN_CORE, hold=6)
+    segment.param = segment.out_of_step(source, 500)
+    if segment.block.records:
+        raise SystemExit('reset: a packet out of step has a record')
 
     # traffic after the last reset, checked in full
     segment = case.segment()
