@@ -27,7 +27,7 @@ way.
      - Valid bit per bucket cleared at sector start, an insert into an
        invalid bucket empties the other ways, writes and forwarding carry
        the sector parity, a candidate must lie below its position.
-     - ``test=zero_identical``, and the model's decoder on every sector
+     - ``test=identical``, and the model's decoder on every sector
    * - R2
      - A match near byte 4,095 compares bytes of the next sector or of
        drain filler, so a sector's tokens depend on what follows it.
@@ -118,8 +118,9 @@ way.
        beats after the row's last word, which is after every read of the
        previous sector. Offsets of 32 or less are checked in the byte
        window.
-     - ``test=tail`` (a sector that starts with the previous sector's last
-       bytes), compared with the model
+     - ``test=tail`` (sector N ends with bytes whose bucket and tag equal
+       those of its first bytes, and sector N+1 starts with them), compared
+       with the model
    * - S3
      - After a core reset mid-sector, the source continues and the rest of
        the sector is taken as a new one with a false LBA.
@@ -140,7 +141,7 @@ way.
      - high
      - The flush is a marker beat behind the last sector, moved by drain
        beats.
-     - ``test=flush``
+     - ``test=smoke`` (a flush with no sector after it)
    * - A1
      - The plan extends a match into following rows with the read slots of
        covered positions. That needs the verify result within the cycle
