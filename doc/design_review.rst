@@ -114,9 +114,9 @@ way.
      - The next sector overwrites history rows that the previous sector's
        tail still reads.
      - high
-     - History rows are written from the lanes' read stage, three to six
-       beats after the row's last word, which is after every read of the
-       previous sector. Offsets of 32 or less are checked in the byte
+     - History rows are written at the lanes' read stage, within three
+       beats of the row's last word reaching it, so after every read of
+       the previous sector. Offsets of 32 or less are checked in the byte
        window.
      - ``test=tail`` (sector N ends with bytes whose bucket and tag equal
        those of its first bytes, and sector N+1 starts with them), compared
