@@ -20,7 +20,7 @@ module scan_shift_tb;
   wire         unit_last;
   wire         unit_abort;
 
-  // Shift mode: test controls high, resets released, both clocks from one 100 MHz source
+  // Hold the test controls high and the resets released, and clock both domains from one 100 MHz source
   coronet_pua dut (
     .clk_core   (clk),
     .rst_core_n (1'b1),

@@ -1,0 +1,155 @@
+# Project checks beyond sign-off
+
+include tools/checks.mk
+
+CHECKS := build/checks
+SETTINGS := flow/settings.tcl
+FUNCTIONAL_SDC := constraints/func.sdc
+
+# Layouts and netlists under check
+PLACED_DEF ?= build/flow/place/coronet_pua.def
+PLACED_DB ?= build/flow/place/coronet_pua.odb
+ROUTED_DEF ?= build/flow/final/coronet_pua.def
+CLOCK_LAYOUT ?= build/flow/final/coronet_pua.odb
+CLOCK_SPEF ?= build/flow/final/coronet_pua.spef
+SYNTH_NETLIST ?= build/flow/synth/coronet_pua.v
+FINAL_NETLIST ?= build/flow/final/coronet_pua.v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAINS ?= build/flow/place/scan_chains.tcl
+CI_LAYOUT ?= build/flow/ci/place/global.odb
+EQUIVALENCE_STAGES ?= build/flow/synth/stages
+
+.PHONY: checks check-layout-rules check-layout-rules-placed check-utilization check-clock-tree check-slvt \
+    check-scan-shift check-reset-x check-equivalence ci-equivalence
+.PHONY: checks-bad check-layout-rules-bad check-utilization-bad check-clock-tree-bad check-slvt-bad \
+    check-scan-shift-bad check-reset-x-bad check-equivalence-bad
+
+checks: check-layout-rules check-utilization check-clock-tree check-slvt check-scan-shift check-reset-x \
+    check-equivalence
+
+# Run every check on its planted fault, each of which must fail
+BAD_CHECKS := check-layout-rules-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-scan-shift-bad \
+    check-reset-x-bad check-equivalence-bad
+checks-bad:
+	mkdir -p $(CHECKS)/bad
+	for check in $(BAD_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(CHECKS)/bad/$$check.log 2>&1; then \
+	        echo "$$check passed on its planted fault"; exit 1; \
+	    fi; \
+	    if grep -qE "^[a-z_]+: FAIL can't run" $(CHECKS)/bad/$$check.log || ! grep -qE '^[a-z_]+: FAIL' $(CHECKS)/bad/$$check.log; then \
+	        echo "$$check did not reach a verdict, see $(CHECKS)/bad/$$check.log"; exit 1; \
+	    fi; \
+	    grep -E '^[a-z_]+: FAIL' $(CHECKS)/bad/$$check.log | tail -1; \
+	    echo "$$check fails on its planted fault, as it must"; \
+	done
+
+# Trunk clock wire, reserved tracks and padding on the routed layout
+check-layout-rules:
+	mkdir -p $(CHECKS)
+	python3 scripts/check_layout_rules.py --def $(ROUTED_DEF) --settings $(SETTINGS) --sdc $(FUNCTIONAL_SDC) \
+	    | tee $(CHECKS)/layout_rules.txt
+
+# Padding alone on the placed layout, which has no wires yet
+check-layout-rules-placed:
+	mkdir -p $(CHECKS)
+	python3 scripts/check_layout_rules.py --def $(PLACED_DEF) --settings $(SETTINGS) --sdc $(FUNCTIONAL_SDC) --placed \
+	    | tee $(CHECKS)/layout_rules_placed.txt
+
+# Expected to fail: one trunk wire on M3, one wire on a reserved track and one unpadded scan flop
+check-layout-rules-bad:
+	python3 scripts/bad_inputs.py layout --def $(ROUTED_DEF) --settings $(SETTINGS) --out $(CHECKS)/bad/layout.def
+	python3 scripts/check_layout_rules.py --def $(CHECKS)/bad/layout.def --settings $(SETTINGS) --sdc $(FUNCTIONAL_SDC) \
+	    | tee $(CHECKS)/bad/layout_rules.txt
+
+# Cells, taps and macros over the core of the placed layout
+check-utilization:
+	mkdir -p $(CHECKS)
+	python3 scripts/check_utilization.py --def $(PLACED_DEF) --settings $(SETTINGS) | tee $(CHECKS)/utilization.txt
+
+# Expected to fail: the placed layout with its rows cut to 60% of the core height
+check-utilization-bad:
+	python3 scripts/bad_inputs.py shrink-core --def $(PLACED_DEF) --keep 0.6 --out $(CHECKS)/bad/shrunk.def
+	python3 scripts/check_utilization.py --def $(CHECKS)/bad/shrunk.def --settings $(SETTINGS) \
+	    | tee $(CHECKS)/bad/utilization.txt
+
+# Insertion delay and skew of each clock at the slow corner
+check-clock-tree:
+	mkdir -p $(CHECKS)/clock_tree
+	CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(CHECKS)/clock_tree/report.txt \
+	    $(CHECK_LAYOUT_RUN) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree/run.log 2>&1; status=$$?; \
+	    grep '^clock_tree' $(CHECKS)/clock_tree/run.log; \
+	    if [ $$status -ne 0 ] && ! grep -q '^clock_tree: FAIL' $(CHECKS)/clock_tree/run.log; then \
+	        echo "clock_tree: FAIL can't run, see $(CHECKS)/clock_tree/run.log"; fi; \
+	    exit $$status
+
+# Expected to fail: the placed layout, which has no clock tree
+check-clock-tree-bad:
+	mkdir -p $(CHECKS)/bad/clock_tree
+	CLOCK_LAYOUT=$(PLACED_DB) CLOCK_SPEF= CLOCK_REPORT=$(CHECKS)/bad/clock_tree/report.txt \
+	    $(CHECK_LAYOUT_RUN) scripts/check_clock_tree.tcl > $(CHECKS)/bad/clock_tree/run.log 2>&1; status=$$?; \
+	    grep '^clock_tree' $(CHECKS)/bad/clock_tree/run.log; \
+	    if [ $$status -ne 0 ] && ! grep -q '^clock_tree: FAIL' $(CHECKS)/bad/clock_tree/run.log; then \
+	        echo "clock_tree: FAIL can't run, see $(CHECKS)/bad/clock_tree/run.log"; fi; \
+	    exit $$status
+
+# SLVT share of the synthesized and the final netlist
+check-slvt:
+	mkdir -p $(CHECKS)
+	python3 scripts/check_slvt.py --netlist $(SYNTH_NETLIST) --netlist $(FINAL_NETLIST) | tee $(CHECKS)/slvt.txt
+
+# Expected to fail: the final netlist with every LVT cell turned SLVT
+check-slvt-bad:
+	python3 scripts/bad_inputs.py all-slvt --netlist $(FINAL_NETLIST) --out $(CHECKS)/bad/all_slvt.v
+	python3 scripts/check_slvt.py --netlist $(CHECKS)/bad/all_slvt.v | tee $(CHECKS)/bad/slvt.txt
+
+# Flush a pattern through all 16 chains of a netlist in shift mode
+check-scan-shift:
+	python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --patterns tests/scan/patterns.hex --out $(CHECKS)/scan
+	$(call simulate_gates,$(CHECKS)/scan/sources.f,scan_shift_tb,$(CHECKS)/scan/plusargs.f) > $(CHECKS)/scan/sim.log 2>&1; \
+	    python3 scripts/scan_shift.py judge --log $(CHECKS)/scan/sim.log --status $$? | tee $(CHECKS)/scan/result.txt
+
+# Expected to fail: chain 7 cut in its middle
+check-scan-shift-bad:
+	python3 scripts/bad_inputs.py cut-chain --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --chain 7 \
+	    --out $(CHECKS)/bad/cut_chain.v
+	python3 scripts/scan_shift.py prepare --netlist $(CHECKS)/bad/cut_chain.v --chains $(SCAN_CHAINS) \
+	    --patterns tests/scan/patterns.hex --out $(CHECKS)/bad/scan
+	$(call simulate_gates,$(CHECKS)/bad/scan/sources.f,scan_shift_tb,$(CHECKS)/bad/scan/plusargs.f) \
+	    > $(CHECKS)/bad/scan/sim.log 2>&1; \
+	    python3 scripts/scan_shift.py judge --log $(CHECKS)/bad/scan/sim.log --status $$? | tee $(CHECKS)/bad/scan/result.txt
+
+# Control outputs known from reset on, in four states
+check-reset-x:
+	python3 scripts/reset_x.py prepare --files rtl/files.f --out $(CHECKS)/reset_x
+	$(call simulate,$(CHECKS)/reset_x/sources.f,reset_x_tb) > $(CHECKS)/reset_x/sim.log 2>&1; \
+	    python3 scripts/reset_x.py judge --log $(CHECKS)/reset_x/sim.log --status $$? | tee $(CHECKS)/reset_x/result.txt
+
+# Expected to fail: the unit port's skid register without its reset
+check-reset-x-bad:
+	python3 scripts/bad_inputs.py drop-reset --files rtl/files.f --source rtl/cp_unit_out.sv --register skid_valid \
+	    --out $(CHECKS)/bad/rtl
+	python3 scripts/reset_x.py prepare --files $(CHECKS)/bad/rtl/files.f --out $(CHECKS)/bad/reset_x
+	$(call simulate,$(CHECKS)/bad/reset_x/sources.f,reset_x_tb) > $(CHECKS)/bad/reset_x/sim.log 2>&1; \
+	    python3 scripts/reset_x.py judge --log $(CHECKS)/bad/reset_x/sim.log --status $$? \
+	    | tee $(CHECKS)/bad/reset_x/result.txt
+
+# Netlist of the quick flow's global placement, chains stitched, against the RTL
+check-equivalence:
+	mkdir -p $(CHECKS)/equivalence
+	NETLIST_DB=$(CI_LAYOUT) NETLIST_OUT=$(CHECKS)/equivalence/global.v $(CHECK_LAYOUT_RUN) scripts/write_netlist.tcl \
+	    > $(CHECKS)/equivalence/netlist.log 2>&1 \
+	    || { echo "equivalence: FAIL can't run: no netlist from $(CI_LAYOUT)"; exit 1; }
+	$(EQUIVALENCE_RUN) $(CHECKS)/equivalence/global.v $(EQUIVALENCE_STAGES) rtl/files.f $(WAYS) $(CHECKS)/equivalence
+
+ci-equivalence: ci-flow
+	$(MAKE) --no-print-directory check-equivalence
+
+# Expected to fail: one AND gate of that netlist turned into an OR gate
+check-equivalence-bad:
+	mkdir -p $(CHECKS)/bad
+	NETLIST_DB=$(CI_LAYOUT) NETLIST_OUT=$(CHECKS)/bad/global.v $(CHECK_LAYOUT_RUN) scripts/write_netlist.tcl \
+	    > $(CHECKS)/bad/netlist.log 2>&1 \
+	    || { echo "equivalence: FAIL can't run: no netlist from $(CI_LAYOUT)"; exit 1; }
+	python3 scripts/bad_inputs.py swap-cell --netlist $(CHECKS)/bad/global.v --out $(CHECKS)/bad/swapped.v
+	$(EQUIVALENCE_RUN) $(CHECKS)/bad/swapped.v $(EQUIVALENCE_STAGES) rtl/files.f $(WAYS) $(CHECKS)/bad/equivalence
