@@ -54,3 +54,27 @@ output_ns = [0.0, 0.400]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray", "u_fifo.write_gray"]
+reason = "Gray pointers of the unit FIFO; one bit changes a step, and each bit passes two flops in the far domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.last_flags"]
+to = ["u_fifo.rd_last"]
+reason = "the last-word flag column is read only at entries that the synchronized write pointer shows as written, like the FIFO words beside it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_unit_n"]
+reason = "asynchronous reset pins; each domain's synchronizer is cleared by both pins and released on its own clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_unit_n"]
+reason = "in scan shift scan_mode takes the reset pins around the synchronizers, and the tester holds them inactive"
