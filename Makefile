@@ -10,12 +10,23 @@ WAYS ?= 4
 BUILD := build/flow
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHONDONTWRITEBYTECODE := 1
+PYTHON_EXE ?= python3
 
 RTL_FILES := rtl/files.f $(shell sed -e 's/\#.*//' -e '/^\s*$$/d' rtl/files.f 2>/dev/null)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/lef.tcl flow/liberty.tcl flow/constraints.tcl flow/flowlib.py $(CONSTRAINTS)
+MACRO_MASTERS := fakeram_256x128 fakeregfile_128x64
+MACRO_VIEWS := $(MACRO_MASTERS:%=$(BUILD)/macros/%.lef)
+FLOW_COMMON := flow/settings.tcl flow/lef.tcl flow/liberty.tcl flow/constraints.tcl flow/flowlib.py $(CONSTRAINTS) \
+    $(MACRO_VIEWS)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/padding.py flow/power_grid.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.py flow/checks.tcl flow/timing_report.tcl
+LATE_COMMON := flow/corners.tcl flow/timing_report.tcl flow/clock_report.tcl flow/repair.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/clock_trunk.tcl flow/port_buffers.tcl $(LATE_COMMON)
+ROUTE_SCRIPTS := flow/route.tcl flow/clock_trunk.tcl flow/port_buffers.tcl $(LATE_COMMON) $(ROUTE_HOOK)
+FINISH_SCRIPTS := flow/finish.tcl flow/clock_layers.py $(LATE_COMMON)
+VIEW_SCRIPTS := flow/abstract.tcl flow/timing_model.tcl flow/corners.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/clock_trunk.tcl flow/port_buffers.tcl $(LATE_COMMON) $(ROUTE_HOOK)
+GDS_INPUTS := flow/gds.py flow/settings.tcl $(MACRO_VIEWS)
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage reruns on new content, not dates
 define stamp
@@ -25,8 +36,9 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place picture check-floorplan ci-flow ways clean FORCE
+.PHONY: cts route final gds routed-picture views eco signoff
 
-all: place
+all: eco views
 
 # Synthesis
 synth: $(BUILD)/synth/coronet_pua.v
@@ -39,10 +51,14 @@ $(BUILD)/synth/coronet_pua.v: $(BUILD)/synth/inputs.sha256
 	    $(SYNTHESIS_RUN) 2>&1 | tee $(BUILD)/synth.log
 	cat $(BUILD)/synth/summary.txt
 
+# Run-time copies of the macro abstracts
+$(BUILD)/macros/%.lef: flow/macro_lef.py flow/settings.tcl
+	python3 flow/macro_lef.py --settings flow/settings.tcl --lef $(FLOW_HOME)/platforms/asap7/lef/$*.lef --out $@
+
 # Floorplan, power grid and scan flops
 floorplan: $(BUILD)/floorplan/coronet_pua.odb
 
-$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/coronet_pua.v FORCE
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/coronet_pua.v $(MACRO_VIEWS) FORCE
 	$(call stamp,$< $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS),$(TOOL_VERSIONS))
 
 $(BUILD)/floorplan/coronet_pua.odb: $(BUILD)/floorplan/inputs.sha256
@@ -65,13 +81,97 @@ $(BUILD)/place/coronet_pua.png: $(BUILD)/place/coronet_pua.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/coronet_pua.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
+# Clock trees and timing repair at both corners
+cts: $(BUILD)/cts/coronet_pua.odb
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/coronet_pua.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) $(CTS_SCRIPTS),$(TOOL_VERSIONS))
+
+$(BUILD)/cts/coronet_pua.odb: $(BUILD)/cts/inputs.sha256
+	FLOW_OUT=$(BUILD) $(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
+	cat $(BUILD)/cts/clocks.txt $(BUILD)/cts/timing.txt
+
+# Global and detailed routing
+route: $(BUILD)/route/coronet_pua.odb
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/coronet_pua.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) $(ROUTE_SCRIPTS),$(TOOL_VERSIONS))
+
+$(BUILD)/route/coronet_pua.odb: $(BUILD)/route/inputs.sha256
+	FLOW_OUT=$(BUILD) $(ROUTE_ENV) $(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
+
+# Fillers, final layout, rule check and extracted timing
+final: $(BUILD)/final/coronet_pua.def
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/coronet_pua.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) $(FINISH_SCRIPTS),$(TOOL_VERSIONS))
+
+$(BUILD)/final/coronet_pua.def: $(BUILD)/final/inputs.sha256
+	FLOW_OUT=$(BUILD) $(LAYOUT_RUN) flow/finish.tcl 2>&1 | tee $(BUILD)/final.log
+	python3 flow/clock_layers.py --settings flow/settings.tcl --def $@ --report $(BUILD)/final/clock_layers.txt
+	cat $(BUILD)/final/clocks.txt $(BUILD)/final/timing.txt
+
+# Layout merged with the cells' layouts
+gds: $(BUILD)/final/coronet_pua.gds
+
+$(BUILD)/final/coronet_pua.gds: $(BUILD)/final/coronet_pua.def $(GDS_INPUTS)
+	$(PYTHON_EXE) flow/gds.py --settings flow/settings.tcl --def $< --out $@ 2>&1 | tee $(BUILD)/gds.log
+
+# Picture of the routed block
+routed-picture: $(BUILD)/eco/coronet_pua.png
+
+$(BUILD)/eco/coronet_pua.png: $(BUILD)/eco/coronet_pua.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 PICTURE_HIDE="M8 M9" \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/routed-picture.log 2>&1
+
+# Hand-off views: layout, netlist, abstract, constraints, and timing model and parasitics for each corner
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/coronet_pua.lef $(VIEWS)/coronet_pua_slow.lib $(VIEWS)/coronet_pua_fast.lib $(VIEWS)/coronet_pua.gds
+
+$(VIEWS)/inputs.sha256: $(BUILD)/eco/coronet_pua.def FORCE
+	$(call stamp,$< $(FLOW_COMMON) $(VIEW_SCRIPTS),$(TOOL_VERSIONS))
+
+$(VIEWS)/views.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/coronet_pua.lef: $(VIEWS)/inputs.sha256 flow/abstract_tracks.py
+	FLOW_OUT=$(BUILD) $(LAYOUT_RUN) flow/abstract.tcl 2>&1 | tee $(BUILD)/views-abstract.log
+	python3 flow/abstract_tracks.py --settings flow/settings.tcl --tracks $(BUILD)/floorplan/tracks.json \
+	    --lef $(VIEWS)/coronet_pua_closed.lef --out $@
+
+$(VIEWS)/coronet_pua_%.lib: $(VIEWS)/inputs.sha256 $(VIEWS)/views.sdc
+	FLOW_OUT=$(BUILD) VIEW_CORNER=$* $(LAYOUT_RUN) flow/timing_model.tcl 2>&1 | tee $(BUILD)/views-$*.log
+
+$(VIEWS)/coronet_pua.gds: $(BUILD)/eco/coronet_pua.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Incremental repair on the routed block, rerouted and merged anew
+eco: $(BUILD)/eco/coronet_pua.gds
+
+$(BUILD)/eco/inputs.sha256: $(BUILD)/final/coronet_pua.def FORCE
+	$(call stamp,$< $(FLOW_COMMON) $(ECO_SCRIPTS),$(TOOL_VERSIONS))
+
+$(BUILD)/eco/coronet_pua.def: $(BUILD)/eco/inputs.sha256
+	FLOW_OUT=$(BUILD) $(ROUTE_ENV) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
+	python3 flow/clock_layers.py --settings flow/settings.tcl --def $@ --report $(BUILD)/eco/clock_layers.txt
+	cat $(BUILD)/eco/timing.txt
+
+$(BUILD)/eco/coronet_pua.gds: $(BUILD)/eco/coronet_pua.def $(GDS_INPUTS)
+	$(PYTHON_EXE) flow/gds.py --settings flow/settings.tcl --def $< --out $@ 2>&1 | tee $(BUILD)/eco-gds.log
+
+# Everything from the sources to the layout, then the sign-off run
+signoff: eco views
+	signoff run signoff/coronet_pua.toml
+
 # Floorplan and scan targets on the placed block
 check-floorplan: $(BUILD)/place/coronet_pua.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/coronet_pua.def --plan $(BUILD)/floorplan/plan.json \
 	    --settings flow/settings.tcl --stage placed
 
 # Quick flow for every change: floorplan and global placement, then the checks
-ci-flow: $(BUILD)/synth/coronet_pua.v
+ci-flow: $(BUILD)/synth/coronet_pua.v $(MACRO_VIEWS)
 	mkdir -p $(BUILD)/ci
 	FLOW_OUT=$(BUILD)/ci NETLIST=$< $(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/ci/floorplan.log
 	FLOW_OUT=$(BUILD)/ci FLOW_STOP_AFTER_GLOBAL=1 $(LAYOUT_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/ci/place.log
@@ -92,3 +192,6 @@ ways:
 
 clean:
 	rm -rf $(BUILD)
+
+include ci.mk
+-include checks.mk

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend faults "$name leaves the core"
     }
-    if {[$inst getOrient] ni {R90 R270}} {
+    if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
         lappend faults "$name is not turned"
     }
     foreach other $boxes {

@@ -11,28 +11,23 @@ from flowlib import read_json, read_settings, snap, write_json
 # Side of the placed macro that its pins must face, by row
 FACING = {"north": "south", "south": "north"}
 
-# Orientation that turns a master's pin edge to a placed side
+# Orientations that turn a master's pin edge to a placed side, the plain turn first and its mirror image second
 TURN = {
-    ("west", "south"): "R90", ("east", "south"): "R270", ("north", "south"): "R180", ("south", "south"): "R0",
-    ("west", "north"): "R270", ("east", "north"): "R90", ("south", "north"): "R180", ("north", "north"): "R0",
+    ("west", "south"): ("R90", "MXR90"), ("east", "south"): ("R270", "MYR90"),
+    ("west", "north"): ("R270", "MYR90"), ("east", "north"): ("R90", "MXR90"),
 }
 
 
-def placed_size(macro, orient):
-    if orient in ("R90", "R270"):
-        return macro["height"], macro["width"]
-    return macro["width"], macro["height"]
+def placed_x(macro, orient, y):
+    """x, from the placed macro's left edge, of a point at height y in the master."""
+    if orient in ("R90", "MYR90"):
+        return macro["height"] - y
+    return y
 
 
-def stripe_offset(macro, orient, net):
-    """x of the first vertical supply stripe of net, from the placed macro's left edge."""
-    low, high = macro["supply"][net][0][1], macro["supply"][net][0][3]
-    centre = (low + high) / 2
-    if orient == "R90":
-        return macro["height"] - centre
-    if orient == "R270":
-        return centre
-    raise SystemExit(f"floorplan: {macro['name']} must be turned so its stripes run north-south")
+def on_grid(value, origin, step):
+    steps = (value - origin) / step
+    return abs(steps - round(steps)) < 1e-4
 
 
 def size(args, settings):
@@ -90,6 +85,8 @@ def macros(args, settings):
     core_x0, core_y0, core_x1, core_y1 = plan["core"]
     core_width = core_x1 - core_x0
     halo = settings["macro_halo"]
+    m4 = tracks["M4"]
+    m5 = tracks["M5"]
     m7 = tracks["M7"]
     every = settings["reserved_every"]
 
@@ -122,23 +119,42 @@ def macros(args, settings):
 
     placed = []
     for macro, row, (low, high) in slots:
-        orient = TURN[(macro["pin_edge"], FACING[row])]
-        width, height = placed_size(macro, orient)
+        width, height = macro["height"], macro["width"]
         if high - low < width:
             raise SystemExit(f"floorplan: {macro['name']} ({width:.1f} um) does not fit {high - low:.1f} um")
         wanted = (low + high - width) / 2 if macro not in fifos else high - width
 
-        # Shift the macro so its VDD stripes sit one track past a reserved M7 track, which puts
-        # its VSS stripes one track short of the next, and its supply stacks clear of both
-        offset = stripe_offset(macro, orient, "VDD")
+        # Put the macro's VDD stripes one track past a reserved M7 track, which puts its VSS stripes one track
+        # short of the next and its supply stacks clear of both, and its pins on M5 tracks, which the router
+        # needs for vias into a turned macro. A move of one reserved period shifts the pins by a third of an M5
+        # pitch, so one of the two orientations that face the band has places that meet both.
+        stripe = sum(macro["supply"]["VDD"][0][1::2]) / 2
         step = m7["step"]
-        position = (wanted + offset - m7["origin"]) / step
-        below = math.floor((position - 1) / every) * every + 1
-        track = below if position - below <= below + every - position else below + every
-        if m7["origin"] + track * step - offset + width > core_x1:
-            track -= every
-        x = round(m7["origin"] + track * step - offset, 3)
-        y = core_y0 if row == "south" else round(core_y1 - height, 3)
+        choices = []
+        for orient in TURN[(macro["pin_edge"], FACING[row])]:
+            offset = placed_x(macro, orient, stripe)
+            first = math.floor((wanted + offset - m7["origin"]) / step / every) * every + 1
+            for track in range(first - 4 * every, first + 5 * every, every):
+                x = round(m7["origin"] + track * step - offset, 3)
+                if x < max(low, core_x0) or x + width > min(high, core_x1):
+                    continue
+                if not on_grid(x + placed_x(macro, orient, macro["pin_y"]), m5["origin"], m5["step"]):
+                    continue
+                choices.append((abs(x - wanted), x, orient))
+        if not choices:
+            raise SystemExit(f"floorplan: {macro['name']} finds no place with its pins on M5 tracks")
+        _, x, orient = min(choices)
+
+        # Move the macro off the core edge until its row of M4 pins lies on an M4 track, since the router
+        # reaches a turned macro's pins only by vias from M5 and finds no access point off the track
+        if row == "south":
+            pin = core_y0 + height - macro["pin_inset"]
+            lift = (m4["origin"] + math.ceil(round((pin - m4["origin"]) / m4["step"], 6)) * m4["step"]) - pin
+            y = round(core_y0 + lift, 3)
+        else:
+            pin = core_y1 - height + macro["pin_inset"]
+            drop = pin - (m4["origin"] + math.floor(round((pin - m4["origin"]) / m4["step"], 6)) * m4["step"])
+            y = round(core_y1 - height - drop, 3)
         placed.append({"name": macro["name"], "master": macro["master"], "row": row, "orient": orient,
                        "bbox": [x, y, round(x + width, 3), round(y + height, 3)]})
 

@@ -57,6 +57,7 @@ foreach inst [$block getInsts] {
                 if {[$mterm getSigType] eq "SIGNAL"} {
                     set signal_x [expr {$signal_x + ([$box xMin] + [$box xMax]) / 2.0}]
                     incr signal_count
+                    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
                 }
             }
         }
@@ -67,8 +68,10 @@ foreach inst [$block getInsts] {
     }
     set width [$master getWidth]
     set edge [expr {$signal_x / $signal_count < $width / 2.0 ? "west" : "east"}]
+    set inset [expr {$edge eq "west" ? $signal_x / $signal_count : $width - $signal_x / $signal_count}]
     lappend macros "{\"name\": [json_string [$inst getName]], \"master\": \"[$master getName]\", \"width\": [microns $width],\
- \"height\": [microns [$master getHeight]], \"pin_edge\": \"$edge\", \"supply\": {[join $supply ,]}}"
+ \"height\": [microns [$master getHeight]], \"pin_edge\": \"$edge\", \"pin_inset\": [microns $inset], \"pin_y\": [microns $pin_y],\
+ \"supply\": {[join $supply ,]}}"
 }
 set ports [lmap bterm [$block getBTerms] { json_string [$bterm getName] }]
 foreach lib [$db getLibs] {
@@ -98,7 +101,8 @@ foreach layer {M4 M5 M6 M7} {
     lappend grids "\"$layer\": {\"x\": {\"origin\": [microns $x_origin], \"step\": [microns $x_step], \"count\": $x_count},\
  \"y\": {\"origin\": [microns $y_origin], \"step\": [microns $y_step], \"count\": $y_count},\
  \"origin\": [microns [expr {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL" ? $y_origin : $x_origin}]],\
- \"step\": [microns [expr {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL" ? $y_step : $x_step}]]}"
+ \"step\": [microns [expr {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL" ? $y_step : $x_step}]],\
+ \"direction\": \"[[$tech findLayer $layer] getDirection]\"}"
 }
 set handle [open $stage_dir/tracks.json w]
 puts $handle "{[join $grids ,]}"

@@ -23,8 +23,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
 
-# Find the track centres that a stack may use on M6 and M7
-proc free_track {layer_name position parity} {
+# Find the track centre nearest to a position; on the reserved layers only the free tracks count, and parity
+# picks one phase among them
+proc nearest_track {layer_name position {parity any}} {
     set layer [$::tech findLayer $layer_name]
     set grid [$::block findTrackGrid $layer]
     if {[$layer getDirection] eq "HORIZONTAL"} {
@@ -34,9 +35,9 @@ proc free_track {layer_name position parity} {
     }
     set nearest [expr {round(double($position - $origin) / $step)}]
     set best ""
-    foreach track [list $nearest [expr {$nearest - 1}] [expr {$nearest + 1}] [expr {$nearest - 2}] [expr {$nearest + 2}]] {
+    for {set track [expr {$nearest - 4}]} {$track <= $nearest + 4} {incr track} {
         set phase [expr {$track % $::reserved_every}]
-        if {$phase == 0 || ($parity ne "any" && $phase != $parity)} continue
+        if {$layer_name in $::reserved_layers && ($phase == 0 || ($parity ne "any" && $phase != $parity))} continue
         set centre [expr {$origin + $track * $step}]
         if {$best eq "" || abs($centre - $position) < abs($best - $position)} {
             set best $centre
@@ -47,6 +48,24 @@ proc free_track {layer_name position parity} {
 
 proc add_via {swire name x y} {
     odb::dbSBox_create $swire [$::tech findVia $name] $x $y STRIPE
+}
+
+# Draw a wire of the layer's own width from one point to another along its direction, long enough for the
+# layer's least area and for the pads of the vias at its ends
+proc add_wire {swire layer_name from to at} {
+    set layer [$::tech findLayer $layer_name]
+    set half [expr {[$layer getWidth] / 2}]
+    set least [expr {int(ceil(double([$layer getArea]) / [$layer getWidth]))}]
+    set low [expr {min($from, $to)}]
+    set high [expr {max($from, $to)}]
+    set reach [expr {max($::via_reach, ($least - ($high - $low) + 1) / 2)}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        odb::dbSBox_create $swire $layer [expr {$low - $reach}] [expr {$at - $half}] [expr {$high + $reach}] \
+            [expr {$at + $half}] STRIPE
+    } else {
+        odb::dbSBox_create $swire $layer [expr {$at - $half}] [expr {$low - $reach}] [expr {$at + $half}] \
+            [expr {$high + $reach}] STRIPE
+    }
 }
 
 proc shapes {net layer_name} {
@@ -60,11 +79,33 @@ proc shapes {net layer_name} {
     return $found
 }
 
-# Stack every rail to the M9 straps of its net: V1 to V4 at the rail, an M5 jog to the nearest free M6
-# track, then V5 to V8, so that no stack lands on a reserved M6 or M7 track
-set m5_half [expr {[[$tech findLayer M5] getWidth] / 2}]
-set pad [expr {round(0.027 * $dbu)}]
-set clearance [expr {round(0.04 * $dbu)}]
+proc overlaps {boxes x0 y0 x1 y1} {
+    foreach box $boxes {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$x1 > $box_x0 && $x0 < $box_x1 && $y1 > $box_y0 && $y0 < $box_y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc inside {boxes x0 y0 x1 y1} {
+    foreach box $boxes {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$x0 >= $box_x0 && $x1 <= $box_x1 && $y0 >= $box_y0 && $y1 <= $box_y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Stack every rail to the M9 straps of its net as a staircase on the tracks of each layer, since no single x
+# lies on both an M5 and an M7 track: V2 at the rail, an M3 step to an M4 track, an M4 step to an M5 track,
+# an M5 step to a free M6 track, an M6 step to a free M7 track and an M7 step to an M8 track. The M8 step
+# ends on an M9 track inside the strap, or on an M8 strap of the same net where one lies over the rail, so
+# that no stack touches a reserved M6 or M7 track. M1 and M2 are joined by the grid's own vias.
+set via_reach [expr {round(0.03 * $dbu)}]
+set clearance [expr {round(0.1 * $dbu)}]
 set rail_faults {}
 set rail_count 0
 set stack_count 0
@@ -72,32 +113,56 @@ foreach net_name {VDD VSS} other_name {VSS VDD} {
     set net [$block findNet $net_name]
     set swire [lindex [$net getSWires] 0]
     set straps [shapes $net M9]
+    set own_m8 [shapes $net M8]
     set other_m8 [shapes [$block findNet $other_name] M8]
     foreach rail [shapes $net M2] {
         lassign $rail rail_x0 rail_y0 rail_x1 rail_y1
         set y [expr {($rail_y0 + $rail_y1) / 2}]
         set stacks 0
         foreach strap $straps {
-            lassign $strap strap_x0 - strap_x1 -
-            set x [free_track M7 [expr {($strap_x0 + $strap_x1) / 2}] 2]
-            if {$x - $pad < max($strap_x0, $rail_x0) || $x + $pad > min($strap_x1, $rail_x1)} continue
-            set jog [free_track M6 $y any]
-            set blocked 0
-            foreach box $other_m8 {
-                lassign $box box_x0 box_y0 box_x1 box_y1
-                if {$x + $pad + $clearance > $box_x0 && $x - $pad - $clearance < $box_x1 &&
-                    $jog + $pad + $clearance > $box_y0 && $jog - $pad - $clearance < $box_y1} {
-                    set blocked 1
-                    break
+            lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
+            set x7 [nearest_track M7 [expr {($strap_x0 + $strap_x1) / 2}] 2]
+            set x5 [nearest_track M5 $x7]
+            set x3 [nearest_track M3 $x5]
+            set x9 [nearest_track M9 $x7]
+            if {min($x3, $x5) - $clearance < max($strap_x0, $rail_x0) || max($x3, $x5) + $clearance > min($strap_x1, $rail_x1)} continue
+            set y4 [nearest_track M4 $y]
+            set y6 [nearest_track M6 $y]
+
+            # End on an M8 strap of the same net over the rail, or step to an M8 track clear of the other net's
+            set y8 ""
+            if {[inside $own_m8 [expr {$x7 - $via_reach}] [expr {$y6 - $via_reach}] [expr {$x7 + $via_reach}] \
+                    [expr {$y6 + $via_reach}]]} {
+                set y8 $y6
+            } else {
+                foreach candidate [list [nearest_track M8 $y6] [nearest_track M8 [expr {$y6 - 80}]] [nearest_track M8 [expr {$y6 + 80}]]] {
+                    if {$candidate - $via_reach >= $strap_y0 && $candidate + $via_reach <= $strap_y1 &&
+                        ![overlaps $other_m8 [expr {$x7 - 2 * $clearance}] [expr {$candidate - $clearance}] \
+                              [expr {$x7 + 2 * $clearance}] [expr {$candidate + $clearance}]] &&
+                        ![overlaps $own_m8 [expr {$x7 - 2 * $clearance}] [expr {$candidate - 2 * $clearance}] \
+                              [expr {$x7 + 2 * $clearance}] [expr {$candidate + 2 * $clearance}]]} {
+                        set y8 $candidate
+                        break
+                    }
                 }
             }
-            if {$blocked} continue
-            foreach via {VIA12 VIA23 VIA34 VIA45} { add_via $swire $via $x $y }
-            if {$jog != $y} {
-                odb::dbSBox_create $swire [$tech findLayer M5] [expr {$x - $m5_half}] [expr {min($y, $jog) - $pad}] \
-                    [expr {$x + $m5_half}] [expr {max($y, $jog) + $pad}] STRIPE
+            if {$y8 eq ""} continue
+
+            add_via $swire VIA23 $x3 $y
+            add_wire $swire M3 $y $y4 $x3
+            add_via $swire VIA34 $x3 $y4
+            add_wire $swire M4 $x3 $x5 $y4
+            add_via $swire VIA45 $x5 $y4
+            add_wire $swire M5 $y4 $y6 $x5
+            add_via $swire VIA56 $x5 $y6
+            add_wire $swire M6 $x5 $x7 $y6
+            add_via $swire VIA67 $x7 $y6
+            add_wire $swire M7 $y6 $y8 $x7
+            add_via $swire VIA78 $x7 $y8
+            if {$y8 != $y6} {
+                add_wire $swire M8 $x7 $x9 $y8
+                add_via $swire VIA89 $x9 $y8
             }
-            foreach via {VIA56 VIA67 VIA78 VIA89} { add_via $swire $via $x $jog }
             incr stacks
         }
         incr rail_count
@@ -109,8 +174,8 @@ foreach net_name {VDD VSS} other_name {VSS VDD} {
 }
 puts "power grid: $stack_count rail stacks on $rail_count rails"
 
-# Stack the turned macros' M4 stripes to the M8 straps of their net, at a free M6 track inside the strap;
-# the macro places put the stripes on free M7 tracks
+# Stack the turned macros' M4 stripes to the M8 straps of their net in the same way, from an M5 track on the
+# stripe to a free M6 track inside the strap; the macro places put the stripes on free M7 tracks
 set macro_faults {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -126,14 +191,22 @@ foreach inst [$block getInsts] {
                 set stripe [odb::Rect]
                 $stripe init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
                 [$inst getTransform] apply $stripe
-                set x [expr {([$stripe xMin] + [$stripe xMax]) / 2}]
-                if {[free_track M7 $x any] != $x} continue
+                set x7 [expr {([$stripe xMin] + [$stripe xMax]) / 2}]
+                if {[nearest_track M7 $x7] != $x7} continue
+                set x5 [nearest_track M5 $x7]
                 foreach strap $straps {
                     lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
-                    if {$x - $pad < $strap_x0 || $x + $pad > $strap_x1} continue
-                    set y [free_track M6 [expr {($strap_y0 + $strap_y1) / 2}] any]
-                    if {$y - $pad < max($strap_y0, [$stripe yMin]) || $y + $pad > min($strap_y1, [$stripe yMax])} continue
-                    foreach via {VIA45 VIA56 VIA67 VIA78} { add_via $swire $via $x $y }
+                    if {$x7 - $via_reach < $strap_x0 || $x7 + $via_reach > $strap_x1} continue
+                    set y6 [nearest_track M6 [expr {($strap_y0 + $strap_y1) / 2}]]
+                    set y4 [nearest_track M4 $y6]
+                    if {$y6 - $via_reach < max($strap_y0, [$stripe yMin]) || $y6 + $via_reach > min($strap_y1, [$stripe yMax])} continue
+                    add_via $swire VIA45 $x5 $y4
+                    add_wire $swire M5 $y4 $y6 $x5
+                    add_via $swire VIA56 $x5 $y6
+                    add_wire $swire M6 $x5 $x7 $y6
+                    add_via $swire VIA67 $x7 $y6
+                    add_wire $swire M7 $y6 $y6 $x7
+                    add_via $swire VIA78 $x7 $y6
                     incr stacks
                 }
             }

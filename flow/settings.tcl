@@ -5,6 +5,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
 set vt_flavors {L SL}
 set macro_masters {fakeram_256x128 fakeregfile_128x64}
+set macro_view_dir build/flow/macros
+set macro_pin_layer M4
+set macro_pin_clearance 0.1
 
 # Constraints
 set functional_constraints constraints/func.sdc
@@ -55,3 +58,29 @@ set padding_signal_pins 5
 set place_density 0.60
 set scan_chains 16
 set scan_unit_chains 1
+
+# Clock trees
+set clock_layer_bottom M5
+set clock_layer_top M6
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_rib_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_dont_use {BUF*_SL INV*_SL CKINV*_SL HB*_SL}
+set clock_rib_pitch 36.0
+set clock_max_skew 50
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_macro_buffer BUFx8_ASAP7_75t_L
+set clock_balance_tolerance 20
+set clock_delay_step 30
+set clock_balance_rounds 6
+set hold_margin 15
+set eco_hold_margin 5
+set port_buffer BUFx2_ASAP7_75t_L
+set clock_pin_access 0.5
+
+# Routing
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Layout
+set gds_allow_empty fake.*

@@ -34,7 +34,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
     incr cells
     if {[string match *_SL [$master getName]]} {
         incr slvt
@@ -46,7 +46,8 @@ puts $handle $line
 
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts $handle [format "hold_wns_ns %.3f" $hold]
-puts [format "timing: hold_wns_ns %.3f (ideal clocks)" $hold]
+puts [format "timing: hold_wns_ns %.3f (%s clocks)" $hold \
+    [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated" : "ideal"}]]
 close $handle
 
 # Report the worst paths, the area and the electrical limits

@@ -2,26 +2,46 @@ Runs
 ====
 
 Each row is a run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV on cells and nets,
-10% on the macros, the constraints' uncertainties and ideal clocks, on wires estimated from placement. There
-is no clock tree and no routing yet, so overflow is that of global placement and no DRC count exists.
+10% on the macros and the constraints' uncertainties. Placed rows use ideal clocks and wires estimated from
+placement, the clock tree row propagated clocks on estimated wires, and routed rows extracted wires, with
+hold at FF from the clock tree on. Sign-off rows give sign-off's worst setup slack over both modes in the
+clk_core column. Overflow is that of global placement for placed rows and the count of gcell edges over
+their real capacity for routed rows. DRC is the router's own count for routed rows and the number of failed
+rules of the kit's deck for sign-off rows.
 
-=======================  ===========  ========  =============  =============  ========  ==========  ========  =====  ===========
-Run                      Cells        Stage     clk_core WNS   clk_unit WNS   TNS       Hold WNS    Overflow  DRC    Area
-=======================  ===========  ========  =============  =============  ========  ==========  ========  =====  ===========
-`synthesis_ways`_        19,985 to    netlist   n/a            n/a            n/a       n/a         n/a       n/a    2,945 to
-                         20,707                                                                                      3,045 um2
-`floorplan_east_row`_    20,707       grid      n/a            n/a            n/a       n/a         n/a       n/a    n/a
+=======================  ===========  ========  =============  =============  ========  ==========  ========  ======  ===========
+Run                      Cells        Stage     clk_core WNS   clk_unit WNS   TNS       Hold WNS    Overflow  DRC     Area
+=======================  ===========  ========  =============  =============  ========  ==========  ========  ======  ===========
+`synthesis_ways`_        19,985 to    netlist   n/a            n/a            n/a       n/a         n/a       n/a     2,945 to
+                         20,707                                                                                       3,045 um2
+`floorplan_east_row`_    20,707       grid      n/a            n/a            n/a       n/a         n/a       n/a     n/a
                                       (failed)
-`placement_first`_       20,694       placed    +0.040 ns      +0.554 ns      0         +0.007 ns   0.100     n/a    10,538 um2
-`placement_second`_      20,830       placed    +0.079 ns      +0.382 ns      0         +0.007 ns   0.100     n/a    10,554 um2
-`reset_output_bound`_    20,830       placed    +0.015 ns      +0.456 ns      0         +0.007 ns   0.098     n/a    10,560 um2
-`check_moved_pin`_       20,830       check     n/a            n/a            n/a       n/a         n/a       n/a    n/a
+`placement_first`_       20,694       placed    +0.040 ns      +0.554 ns      0         +0.007 ns   0.100     n/a     10,538 um2
+`placement_second`_      20,830       placed    +0.079 ns      +0.382 ns      0         +0.007 ns   0.100     n/a     10,554 um2
+`reset_output_bound`_    20,830       placed    +0.015 ns      +0.456 ns      0         +0.007 ns   0.098     n/a     10,560 um2
+`check_moved_pin`_       20,830       check     n/a            n/a            n/a       n/a         n/a       n/a     n/a
                                       (failed)
-`constraints_early`_     20,707       global    n/a            n/a            n/a       n/a         0.099     n/a    n/a
-=======================  ===========  ========  =============  =============  ========  ==========  ========  =====  ===========
+`constraints_early`_     20,707       global    n/a            n/a            n/a       n/a         0.099     n/a     n/a
+`clock_tree_fishbone`_   27,435       clock     +0.050 ns      +0.623 ns      0         +0.010 ns   n/a       n/a     11,069 um2
+                                      tree
+`macro_pin_access`_      27,533       route     n/a            n/a            n/a       n/a         0         n/a     n/a
+                                      (failed)
+`power_grid_stacks`_     28,366       routed    +0.050 ns      +0.666 ns      0         +0.011 ns   0         49,369  11,153 um2
+`signoff_first`_         28,366       sign-off  -0.007 ns      n/a            n/a       +0.008 ns   n/a       8       11,153 um2
+`signoff_second`_        28,329       sign-off  +0.026 ns      n/a            n/a       +0.008 ns   n/a       0       11,151 um2
+`repair_both_modes`_     28,290       routed    +0.095 ns      +0.648 ns      0         +0.008 ns   0         0       11,151 um2
+`repair_both_modes`_     28,507       ECO       +0.095 ns      +0.648 ns      0         +0.011 ns   0         0       11,169 um2
+`clock_tree_fishbone`_   27,850       clock     +0.055 ns      +0.624 ns      0         +0.011 ns   n/a       n/a     11,114 um2
+                                      tree
+`signoff_handoff`_       28,704       routed    +0.125 ns      +0.640 ns      0         +0.008 ns   0         0       11,193 um2
+`signoff_handoff`_       28,894       ECO       +0.125 ns      +0.640 ns      0         +0.013 ns   0         0       11,209 um2
+`signoff_handoff`_       28,894       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,209 um2
+=======================  ===========  ========  =============  =============  ========  ==========  ========  ======  ===========
 
-Cells are those of the synthesized netlist. Area is that of cells and macros after repair, which covers
-51% of the core. Hold is with ideal clocks and is no judgement of the final hold margin.
+Cells are those of the synthesized netlist up to placement and those of the layout, without fillers and
+taps, from the clock tree on. Area is that of cells and macros after repair, which covers 51% of the core
+after placement and 53% after routing. Hold on placed rows is with ideal clocks and is no judgement of the
+final hold margin.
 
 .. _synthesis_ways: synthesis_ways.rst
 .. _floorplan_east_row: floorplan_east_row.rst
@@ -30,3 +50,10 @@ Cells are those of the synthesized netlist. Area is that of cells and macros aft
 .. _reset_output_bound: reset_output_bound.rst
 .. _check_moved_pin: check_moved_pin.rst
 .. _constraints_early: constraints_early.rst
+.. _clock_tree_fishbone: clock_tree_fishbone.rst
+.. _macro_pin_access: macro_pin_access.rst
+.. _power_grid_stacks: power_grid_stacks.rst
+.. _signoff_first: signoff_first.rst
+.. _signoff_second: signoff_second.rst
+.. _repair_both_modes: repair_both_modes.rst
+.. _signoff_handoff: signoff_handoff.rst

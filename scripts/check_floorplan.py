@@ -221,7 +221,8 @@ def main():
 
         # Turned so that the pins face the middle band
         west_pins = sum(master["pin_x"]) / len(master["pin_x"]) < master["width"] / 2
-        facing = {("W", True): "south", ("E", True): "north", ("W", False): "north", ("E", False): "south"}
+        facing = {("W", True): "south", ("E", True): "north", ("W", False): "north", ("E", False): "south",
+                  ("FW", True): "south", ("FE", True): "north", ("FW", False): "north", ("FE", False): "south"}
         side = facing.get((component["orient"], west_pins))
         check.expect(side == ("south" if row == "north" else "north"),
                      f"{name} ({component['orient']}) faces {side} in the {row} row")
@@ -298,7 +299,7 @@ def main():
             else:
                 readers[net].append((instance, pin))
     port_of_net = {pin["net"]: name for name, pin in design["pins"].items()}
-    repeater = re.compile(r"(BUF|INV|HB)")
+    repeater = re.compile(r"(BUF|INV|CKINV|HB)")
 
     def downstream(net):
         """Readers of a net past any buffers and inverters, each with its count of inversions."""
@@ -311,7 +312,7 @@ def main():
             for instance, pin in readers.get(net, []):
                 master = components[instance]["master"]
                 if repeater.match(master) and (instance, "Y") in net_of:
-                    pending.append((net_of[(instance, "Y")], inversions + master.startswith("INV")))
+                    pending.append((net_of[(instance, "Y")], inversions + master.startswith(("INV", "CKINV"))))
                 else:
                     found.append((instance, pin, inversions))
         return found, len(seen)

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/coronet_pua.v"
-def = "build/flow/final/coronet_pua.def"
-gds = "build/flow/final/coronet_pua.gds"
+def = "build/flow/eco/coronet_pua.def"
+gds = "build/flow/eco/coronet_pua.gds"
 
 [[mode]]
 name = "func"
@@ -16,10 +16,12 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+lef = "build/flow/macros/fakeram_256x128.lef"
 model = ["rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/flow/macros/fakeregfile_128x64.lef"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[inserted]]

@@ -1,0 +1,26 @@
+# Continuous integration
+
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/coronet_pua.toml
+CI_OUT := build/ci
+
+.PHONY: ci ci-model ci-function ci-early
+
+ci: ci-model ci-function ci-flow ci-equivalence ci-early
+	@echo "CI PASS"
+
+# Reference model round trip, and its failure on a corrupted unit
+ci-model:
+	mkdir -p $(CI_OUT)
+	python3 model/coronet_model.py --sectors 24
+	@if python3 model/coronet_model.py --sectors 6 --corrupt 5 > $(CI_OUT)/model-bad.log 2>&1; then \
+	    echo "the round trip passed on a corrupted unit"; exit 1; \
+	else echo "round trip fails on a corrupted unit, as it must"; fi
+
+# Bench, coverage and mutants on the RTL
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
+
+# Constraints and taps on the globally placed layout
+ci-early: ci-flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/ci/place/global.def --out $(CI_OUT)/early

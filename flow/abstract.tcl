@@ -1,0 +1,21 @@
+# Abstract, netlist and constraints of coronet_pua for chip integration
+
+source flow/settings.tcl
+set stage_dir $::env(FLOW_OUT)/views
+file mkdir $stage_dir
+
+# Read the routed block after the ECO stage
+read_db $::env(FLOW_OUT)/eco/coronet_pua.odb
+source flow/corners.tcl
+
+# Write the abstract with every used layer closed; the reserved tracks are opened in it afterwards
+write_abstract_lef -bloat_occupied_layers $stage_dir/coronet_pua_closed.lef
+write_verilog $stage_dir/coronet_pua.v
+
+# Write each mode's constraints as they apply to the routed block's propagated trees
+set ::clock_tree_built 1
+foreach mode {func shift} {
+    set functional_constraints constraints/$mode.sdc
+    source flow/constraints.tcl
+    write_sdc $stage_dir/coronet_pua_$mode.sdc
+}

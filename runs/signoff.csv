@@ -1,0 +1,17 @@
+name,figure,value
+coronet_pua,bench_cycles_per_sector,1024
+coronet_pua,bench_workload_end_ns,27318
+coronet_pua,bench_workload_start_ns,15
+coronet_pua,cell_area_um2,4139.55
+coronet_pua,core_area_um2,20918.2
+coronet_pua,die_area_um2,21760.1
+coronet_pua,excepted_endpoints,17672
+coronet_pua,exceptions,18
+coronet_pua,hold_slack_ns,0.01237
+coronet_pua,max_delays_ns,2.987
+coronet_pua,period_ns,1.111
+coronet_pua,power_mw,73.0023
+coronet_pua,setup_slack_ns,0.069125
+coronet_pua,synth_cells,21412
+coronet_pua,timed_endpoints,19778
+coronet_pua,wire_length_um,222651
