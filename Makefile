@@ -164,6 +164,7 @@ $(BUILD)/eco/coronet_pua.gds: $(BUILD)/eco/coronet_pua.def $(GDS_INPUTS)
 # Everything from the sources to the layout, then the sign-off run
 signoff: eco views
 	signoff run signoff/coronet_pua.toml
+	$(MAKE) checks
 
 # Floorplan and scan targets on the placed block
 check-floorplan: $(BUILD)/place/coronet_pua.odb

@@ -9,11 +9,11 @@ FUNCTIONAL_SDC := constraints/func.sdc
 # Layouts and netlists under check
 PLACED_DEF ?= build/flow/place/coronet_pua.def
 PLACED_DB ?= build/flow/place/coronet_pua.odb
-ROUTED_DEF ?= build/flow/final/coronet_pua.def
-CLOCK_LAYOUT ?= build/flow/final/coronet_pua.odb
-CLOCK_SPEF ?= build/flow/final/coronet_pua.spef
+ROUTED_DEF ?= build/flow/eco/coronet_pua.def
+CLOCK_LAYOUT ?= build/flow/eco/coronet_pua.odb
+CLOCK_SPEF ?= build/flow/eco/coronet_pua.spef
 SYNTH_NETLIST ?= build/flow/synth/coronet_pua.v
-FINAL_NETLIST ?= build/flow/final/coronet_pua.v
+FINAL_NETLIST ?= build/flow/eco/coronet_pua.v
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_CHAINS ?= build/flow/place/scan_chains.tcl
 CI_LAYOUT ?= build/flow/ci/place/global.odb

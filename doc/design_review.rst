@@ -50,6 +50,7 @@ way.
      - A flop column on the FIFO's pointers carries ``unit_last``. The
        abort flag needs no column, see A4.
      - ``test=geometry`` (every ``unit_last`` checked), sign-off crossings
+       in run ``signoff_handoff``
    * - R5
      - Gated stages do not tick during reset, and a reset just before an
        accepting edge clears the skid buffer while the sender counts the
@@ -58,8 +59,9 @@ way.
      - Clock gates are enabled during reset. ``sec_ready`` and
        ``unit_valid`` are ANDed with the asynchronously asserting
        synchronizer output.
-     - ``test=reset``, sign-off gate-level simulation from random and
-       all-ones starts
+     - ``test=reset``, sign-off gate-level simulation of the synthesized
+       and final netlists from three random starts and all ones in run
+       ``signoff_handoff``
    * - R6
      - A record of a sector that straddles into a unit cut by a reset, or of
        a unit still in the FIFO, survives the reset.
@@ -89,7 +91,9 @@ way.
      - Rail stacks jog on M5 to the nearest free M6 track, macro stacks keep
        off reserved M7 tracks, and the grid script stops on a rail or macro
        net without stacks.
-     - Layout-rules report on the routed database, sign-off grid and ir
+     - Layout-rules report on the routed database (reserved-track count
+       0), grid script stack counts, sign-off grid and ir (2.02%) in run
+       ``signoff_handoff``
    * - R10
      - The size check allows 1.5 times ``cells``, which a reader may take
        for the synthesized ceiling.

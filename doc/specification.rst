@@ -130,6 +130,22 @@ estimate. The project writes its own Verilog models of both macros. Read
 during write on one address returns the old word, and the design never uses
 it.
 
+RTL freeze
+----------
+
+The RTL is frozen. The outline that 50% starting utilization gives at 5:1
+from the frozen netlist is fixed:
+
+========= ================= ================
+Outline   Width x height    Area
+========= ================= ================
+Die       324.972 x 66.960  21,760 um2
+Core      322.812 x 64.800  20,918 um2
+========= ================= ================
+
+After the freeze an RTL change names the report, review finding or failing
+test that calls for it.
+
 Floorplan
 ---------
 
@@ -146,9 +162,10 @@ Synthesized cells (WAYS = 4)     20,830             synthesis, runs table
 Cell area, with scan flops       3,360 um2          3,045 um2 + 315 um2 swap
 Macro area                       7,022 um2          four 256 x 128, five
                                                     128 x 64
-Core                             321.8 x 64.5 um    50.0% utilization
-Die                              324.0 x 66.7 um    1.08 um margin
-Middle band                      27.1 um            core less the macro rows
+Core                             322.8 x 64.8 um    50.8% utilization
+                                                    when placed
+Die                              325.0 x 67.0 um    about 1.1 um margin
+Middle band                      about 27 um        core less the macro rows
 ================================ ================== =======================
 
 The synthesized count lies well below the planned 50,000 cells at every

@@ -80,3 +80,19 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_core_n", "rst_unit_n"]
 reason = "in scan shift scan_mode takes the reset pins around the synchronizers, and the tester holds them inactive"
+
+# outline fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 324.962
+max = 324.982
+
+[[goal]]
+figure = "die_height_um"
+min = 66.950
+max = 66.970
+
+[[goal]]
+figure = "core_area_um2"
+min = 20917
+max = 20919
