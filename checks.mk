@@ -105,7 +105,7 @@ check-slvt-bad:
 # Flush a pattern through all 16 chains of a netlist in shift mode
 check-scan-shift:
 	python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	    --patterns tests/scan/patterns.hex --out $(CHECKS)/scan
+	    --patterns tests/cases/scan_patterns.hex --out $(CHECKS)/scan
 	$(call simulate_gates,$(CHECKS)/scan/sources.f,scan_shift_tb,$(CHECKS)/scan/plusargs.f) > $(CHECKS)/scan/sim.log 2>&1; \
 	    python3 scripts/scan_shift.py judge --log $(CHECKS)/scan/sim.log --status $$? | tee $(CHECKS)/scan/result.txt
 
@@ -114,7 +114,7 @@ check-scan-shift-bad:
 	python3 scripts/bad_inputs.py cut-chain --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --chain 7 \
 	    --out $(CHECKS)/bad/cut_chain.v
 	python3 scripts/scan_shift.py prepare --netlist $(CHECKS)/bad/cut_chain.v --chains $(SCAN_CHAINS) \
-	    --patterns tests/scan/patterns.hex --out $(CHECKS)/bad/scan
+	    --patterns tests/cases/scan_patterns.hex --out $(CHECKS)/bad/scan
 	$(call simulate_gates,$(CHECKS)/bad/scan/sources.f,scan_shift_tb,$(CHECKS)/bad/scan/plusargs.f) \
 	    > $(CHECKS)/bad/scan/sim.log 2>&1; \
 	    python3 scripts/scan_shift.py judge --log $(CHECKS)/bad/scan/sim.log --status $$? | tee $(CHECKS)/bad/scan/result.txt

@@ -61,7 +61,8 @@ def prepare(args):
     # Count the pattern words
     if not os.path.isfile(args.patterns):
         fail(f"pattern file {args.patterns} is missing")
-    words = [line.strip() for line in open(args.patterns) if line.strip()]
+    lines = [line.strip() for line in open(args.patterns)]
+    words = [line for line in lines if line and not line.startswith("//")]
     if not words or not all(re.fullmatch(r"[0-9a-fA-F]{4}", word) for word in words):
         fail(f"{args.patterns} is empty or holds a line that is not a 16-bit word")
 
