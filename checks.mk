@@ -25,7 +25,7 @@ EQUIVALENCE_STAGES ?= build/flow/synth/stages
     check-scan-shift-bad check-reset-x-bad check-equivalence-bad
 
 checks: check-layout-rules check-utilization check-clock-tree check-slvt check-scan-shift check-reset-x \
-    check-equivalence
+    ci-equivalence
 
 # Run every check on its planted fault, each of which must fail
 BAD_CHECKS := check-layout-rules-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-scan-shift-bad \

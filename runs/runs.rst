@@ -36,6 +36,7 @@ Run                      Cells        Stage     clk_core WNS   clk_unit WNS   TN
 `signoff_handoff`_       28,704       routed    +0.125 ns      +0.640 ns      0         +0.008 ns   0         0       11,193 um2
 `signoff_handoff`_       28,894       ECO       +0.125 ns      +0.640 ns      0         +0.013 ns   0         0       11,209 um2
 `signoff_handoff`_       28,894       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,209 um2
+`signoff_clean`_         28,894       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,209 um2
 =======================  ===========  ========  =============  =============  ========  ==========  ========  ======  ===========
 
 Cells are those of the synthesized netlist up to placement and those of the layout, without fillers and
@@ -57,3 +58,4 @@ final hold margin.
 .. _signoff_second: signoff_second.rst
 .. _repair_both_modes: repair_both_modes.rst
 .. _signoff_handoff: signoff_handoff.rst
+.. _signoff_clean: signoff_clean.rst
