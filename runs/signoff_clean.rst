@@ -51,3 +51,7 @@ CI flow first. Run again on the same build, every own check passed::
 
 The DRC deck again ran on a sample of its windows, and the macro figures
 rest on typical-only views.
+
+A whole sign-off run repeated on the same build at commit ``6eb4d57``, with
+``signoff/pending`` in place, gave ``SIGNOFF PASS coronet_pua: 29 passed``
+and the same figures.
