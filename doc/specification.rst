@@ -220,6 +220,17 @@ the rail, a short M5 segment to the nearest free M6 track, then V5 to V8.
 The grid script counts the stacks on every rail and every macro supply net
 and stops when one has none.
 
+Power
+-----
+
+The supply is one VDD and one VSS net at 0.7 V. The M9 straps are the
+block's supply pins, and static IR drop must stay at or under 3% on each
+rail. The drop analysis draws 4 mW in each 256 x 128 RAM and 2.5 mW in each
+128 x 64 head-table bank. The FIFO draws 2 mW, but the sign-off command takes
+macro power per macro, not per instance, so the FIFO's 128 x 64 is held to
+the banks' 2.5 mW. A drop that meets 3% with 2.5 mW in the FIFO also meets it
+with 2 mW there.
+
 Budgets
 -------
 

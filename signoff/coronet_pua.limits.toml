@@ -4,8 +4,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 50,000 cells; ceiling at twice that
-cells = 100000
+# planned size about 21,400 cells at WAYS 4, the synthesized count at RTL freeze, which
+# replaces the first estimate of 50,000; set at twice that, as a ceiling, since synthesis
+# settings alone move the count by half
+cells = 43000
 
 [limits]
 ir_drop_pct = 3
@@ -65,6 +67,12 @@ name = "unit_*"
 modes = ["func"]
 input_ns = [0.0, 0.940]
 output_ns = [0.0, 0.940]
+
+# outline fixed at RTL freeze: a 324.972 x 66.960 um die, from 50% starting utilization at 5:1
+[[goal]]
+figure = "die_area_um2"
+min = 21750
+max = 21770
 
 # sustained rate: one 4 KiB sector per 1,024 core cycles, from the bench's workload run
 [[goal]]
