@@ -36,7 +36,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place picture check-floorplan ci-flow ways clean FORCE
-.PHONY: cts route final gds routed-picture views eco signoff
+.PHONY: cts route final gds routed-picture views eco signoff release
 
 all: eco views
 
@@ -162,9 +162,14 @@ $(BUILD)/eco/coronet_pua.gds: $(BUILD)/eco/coronet_pua.def $(GDS_INPUTS)
 	$(PYTHON_EXE) flow/gds.py --settings flow/settings.tcl --def $< --out $@ 2>&1 | tee $(BUILD)/eco-gds.log
 
 # Everything from the sources to the layout, then the sign-off run
+SIGNOFF_FLAGS ?=
 signoff: eco views
-	signoff run signoff/coronet_pua.toml
+	signoff run signoff/coronet_pua.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+
+# The same with the release bars, under which nothing may be open
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Floorplan and scan targets on the placed block
 check-floorplan: $(BUILD)/place/coronet_pua.odb
