@@ -198,6 +198,25 @@ Each lane sits against the read pins of its RAM, so the four 128-bit read
 buses stay short, and only the byte window and the lane results cross the
 band. Macros get a 2 um halo that the standard cells do not enter.
 
+Pins
+~~~~
+
+Pins sit on the die edge, on M4 along the short edges and on M5 along the
+long ones. Positions are measured from the die origin along the edge.
+
+================== ====== ====== ====== ========================
+Ports              Count  Edge   Layer  Span along the edge (um)
+================== ====== ====== ====== ========================
+``sec_*``          76     west   M4     y 17.292 to 49.692
+``map_*``          97     north  M5     x 266.268 to 316.956
+``unit_*``         68     east   M4     y 18.588 to 48.396
+``clk_unit``       1      east   M4     y 33.276
+``rst_unit_n``     1      east   M4     y 47.532
+``clk_core``       1      south  M5     x 162.108
+``rst_core_n``     1      south  M5     x 162.876
+``scan_*``         34     south  M5     x 3.756 to 29.100
+================== ====== ====== ====== ========================
+
 Manufacturing rules
 -------------------
 
