@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all synth floorplan place picture check-floorplan ci-flow ways clean FORCE
+.PHONY: all synth floorplan place picture check-floorplan ci-flow ways clean FORCE unit-picture worst-paths
 .PHONY: cts route final gds routed-picture views eco signoff release
 
 all: eco views
@@ -195,6 +195,25 @@ ways:
 	        value["cell_area_um2"] "," value["slvt_share"]}' $(BUILD)/ways/$$ways/summary.txt >> $(BUILD)/ways/ways.csv; \
 	    tail -1 $(BUILD)/ways/ways.csv; \
 	done
+
+# Placed cells coloured by unit
+UNIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_VIEWS)
+unit-picture: $(BUILD)/eco/coronet_pua_units.png
+
+$(BUILD)/eco/coronet_pua_units.png: $(BUILD)/eco/coronet_pua.def scripts/cell_units.py scripts/unit_picture.py $(MACRO_VIEWS)
+	$(PYTHON_EXE) scripts/cell_units.py --def $< --lef $(UNIT_LEFS) --csv $(@:.png=.csv) 2>&1 | tee $(BUILD)/unit-picture.log
+	$(PYTHON_EXE) scripts/unit_picture.py --def $< --lef $(UNIT_LEFS) --units $(@:.png=.csv) --out $@ 2>&1 \
+	    | tee -a $(BUILD)/unit-picture.log
+
+# Worst paths of the sign-off run by unit, and the two one-cycle loops with its parasitics
+SIGNOFF_OUT := build/signoff/coronet_pua
+worst-paths: $(BUILD)/eco/coronet_pua_units.png
+	rm -rf $(BUILD)/loops
+	LOOP_DB=$(BUILD)/eco/coronet_pua.odb LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef LOOP_OUT=$(BUILD)/loops \
+	    $(LAYOUT_RUN) scripts/loop_paths.tcl 2>&1 | tee $(BUILD)/loops.log
+	python3 scripts/worst_paths.py --signoff $(SIGNOFF_OUT) --units $(BUILD)/eco/coronet_pua_units.csv \
+	    --loops $(BUILD)/loops | tee $(BUILD)/worst_paths.txt
 
 clean:
 	rm -rf $(BUILD)

@@ -6,9 +6,10 @@ normal operation, for limits, errors and mode changes, and against its
 budgets. Each row below gives a failing case found in the plan, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Test names are the testbench's runs (``test=NAME``). Rows S1 to S5 come
-from a second reading of the plan, and rows A1 to A3 record changes that
-the implementation made to the architecture and that were reviewed the same
-way.
+from a second reading of the plan, rows A1 to A4 record changes that the
+implementation made to the architecture and that were reviewed the same
+way, and rows C1 to C6 come from the closure of the layout against the final
+limits.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +177,50 @@ way.
      - The column is one bit wide (``unit_last``). The unit port makes the
        abort marker itself after every reset.
      - ``test=reset``, ``test=geometry``
+   * - C1
+     - The limits planned 50,000 cells (ceiling 100,000, see R10), while the
+       frozen RTL synthesizes to 21,412 at WAYS 4.
+     - low
+     - The final limits plan about 21,400 cells with a ceiling of 43,000.
+       Nothing was added or cut. The pending row on the cell count was
+       removed.
+     - Sign-off size check in ``signoff_final_limits`` (21,412 cells),
+       ``synthesis_final``
+   * - C2
+     - The limits hold the FIFO's 128 x 64 macro to the banks' 2.5 mW, where
+       the requirements give 2 mW.
+     - low
+     - No change. Sign-off takes macro power per macro, not per instance, and
+       a drop that meets 3% at 2.5 mW also meets it at 2 mW. The
+       specification's power section says so, and the pending row was
+       removed.
+     - Sign-off ir check in ``signoff_final_limits`` (2.02%)
+   * - C3
+     - The outline of the freeze was a project goal only, so a changed
+       floorplan could pass.
+     - low
+     - The final limits hold the die area to 21,750 to 21,770 um2.
+     - Sign-off goals check in ``signoff_final_limits`` (21,760.1 um2)
+   * - C4
+     - The specification's floorplan table put parse and hash in the west
+       31 um and the token encoder east of the RAMs, which the placed
+       layout does not show.
+     - low
+     - The table now describes the layout as placed, beside a picture of
+       the cells coloured by unit, and lists where it departs from the plan.
+     - ``make unit-picture`` on the layout of ``signoff_final_limits``
+   * - C5
+     - The synthesized count was quoted as three different figures, none
+       with its run.
+     - low
+     - The frozen RTL was synthesized again at all three widths, and every
+       figure in the documents names its run.
+     - ``synthesis_final``
+   * - C6
+     - The records did not show what limits the layout, so a margin given
+       away by an exception could pass unseen.
+     - medium
+     - A record of the worst paths of each mode and corner, the crossing
+       and reset bounds and the two loops. No exception was found to give a
+       margin away, and the design did not change.
+     - ``worst_paths``, from the reports of ``signoff_final_limits``

@@ -82,7 +82,8 @@ The bucket word holds WAYS entries, each a 12-bit position and a 4-bit
 check tag. WAYS is the parameter that moves the size most. Three or four
 ways fit the 64-bit word with tags. Five fit only without the tag, so every
 way then needs a history read and only the first one can be checked. WAYS
-is set after the first synthesis to bring the cell count nearest 50,000.
+is 4, which gives the largest count of the three legal widths (21,412
+cells, ``synthesis_final``).
 
 Clocks, resets and modes
 ------------------------
@@ -153,50 +154,79 @@ The block is a 5:1 strip between the FTL map engine on the north edge and
 the DRAM controller on the south edge. Sectors enter on the west short edge,
 units leave on the east short edge and map records go north. The outline is
 sized from the synthesized netlist so that standard cells (with scan flops)
-and macros cover 50% of the core:
+and macros cover 50% of the core. The figures come from the run
+``signoff_final_limits`` (commit ``17a0bdc``, the RTL of the freeze):
 
-================================ ================== =======================
+================================ ================== =========================
 Item                             Value              Source
-================================ ================== =======================
-Synthesized cells (WAYS = 4)     20,830             synthesis, runs table
-Cell area, with scan flops       3,360 um2          3,045 um2 + 315 um2 swap
-Macro area                       7,022 um2          four 256 x 128, five
+================================ ================== =========================
+Synthesized cells (WAYS = 4)     21,412             synthesis
+Cell area, with scan flops       3,435.5 um2        3,117.1 um2 synthesized,
+                                                    318.4 um2 scan swap
+Macro area                       7,022.4 um2        four 256 x 128, five
                                                     128 x 64
-Core                             322.8 x 64.8 um    50.8% utilization
-                                                    when placed
-Die                              325.0 x 67.0 um    about 1.1 um margin
-Middle band                      about 27 um        core less the macro rows
-================================ ================== =======================
+Core                             322.812 x 64.800   50.0% utilization at the
+                                 um                 floorplan, 50.8% placed
+Die                              324.972 x 66.960   1.08 um margin
+                                 um
+Middle band                      27.36 um           core less the macro rows
+================================ ================== =========================
 
-The synthesized count lies well below the planned 50,000 cells at every
-legal WAYS (20,132 at three ways, 20,830 at four, 20,595 at five), so the
-core is smaller than the plan's first cut of 360 x 72 um. The count is a
-property of the architecture as built, and no logic is added to reach a
-size.
+The locked limits plan about 21,400 cells at WAYS 4, the count of the frozen
+RTL, in place of the first estimate of 50,000. The other legal widths give
+20,689 cells at three ways and 21,328 at five (``synthesis_final``). No logic
+is added to reach a size.
 
 The 256 x 128 RAMs are 84 um long, longer than the short side, so they lie
-turned along the long edges with their pins facing the middle band. From
-west to east:
+turned along the long edges with their pins facing the middle band. Macros
+get a 2 um halo that the standard cells do not enter. The picture shows the
+placed cells of the signed-off layout coloured by unit, with the power grid
+and the wires hidden. ``make unit-picture`` draws it with
+``scripts/unit_picture.py``, which gives each cell to a unit by its name or,
+for unnamed logic, by the registers that its output reaches first.
+
+.. image:: ../runs/coronet_pua_units.png
+   :width: 100%
+   :alt: Placed Coronet-PUA with the standard cells coloured by unit
+
+From west to east, as placed:
 
 ============= ======================== ================================== ========================
 x (um)        North edge               Middle band                        South edge
 ============= ======================== ================================== ========================
-0 to 31       ``sec_`` pins at the     skid buffer, parse, byte window,   test pins
-              west edge                hash
-31 to 99      banks 0 and 1, turned,   crossbar, bank read-modify-write   banks 2 and 3, turned,
-              pins down                and forwarding                     pins up
-99 to 270     history RAMs of lanes 0  lanes 0 to 3 under their RAMs,     history RAMs of lanes 2
-              and 1, pins down         byte window along the centre       and 3, pins up,
-                                                                          ``clk_core`` pin at the
-                                                                          middle
-270 to 324    ``map_`` pins            token encoder, packer, map delta,  FIFO, turned, pins up
-                                       unit-domain logic, ``unit_`` pins
-                                       at the east edge
+0 to 25       ``sec_`` pins at the     port buffers only                  test pins
+              west edge
+25 to 99      banks 0 and 1, turned,   each bank's logic against its own  banks 2 and 3, turned,
+              pins down                RAM, crossbar at 51 to 62, skid    pins up
+                                       buffer, parse and hash between
+                                       the banks
+99 to 186     history RAMs of lanes 0  lanes 0 and 2, mostly at 140 to    history RAMs of lanes 2
+              and 1, pins down         180, byte window column at 160 to  and 3, pins up,
+                                       180                                ``clk_core`` pin at 162
+186 to 270    (lane 1 RAM)             lanes 1 and 3 at 180 to 220,       (lane 3 RAM)
+                                       token encoder at 200 to 260
+270 to 324    ``map_`` pins, map delta packer at 270 to 291, FIFO logic,  FIFO, turned, pins up
+              along the north edge     unit output and synchronizers,
+                                       ``unit_`` pins at the east edge
 ============= ======================== ================================== ========================
 
-Each lane sits against the read pins of its RAM, so the four 128-bit read
-buses stay short, and only the byte window and the lane results cross the
-band. Macros get a 2 um halo that the standard cells do not enter.
+The picture was checked against the plan of the freeze. The macros, the
+crossbar, the banks, the packer, the FIFO logic and the unit output sit where
+the plan put them. Three units do not:
+
+* The skid buffer, parse and hash were planned for the west 31 um, but the
+  placer drew them east between the banks that they feed, so the west 25 um
+  hold only port buffers. The ``sec_`` inputs reach that logic over about
+  30 um, within their budget.
+* The token encoder was planned east of the RAMs. It sits under the east
+  half of the lane 1 and lane 3 RAMs, between the four lanes that feed it
+  and the packer.
+* Lanes 0 and 2 sit over the middle of their RAMs rather than against the
+  read pins at the west end, and about a third of lanes 1 and 3 lies west of
+  their RAMs, beside the byte window.
+
+A third of the map delta logic, 40 of its record registers among it, runs
+west along the north edge to about x = 110 um.
 
 Pins
 ~~~~

@@ -37,7 +37,14 @@ Run                      Cells        Stage     clk_core WNS   clk_unit WNS   TN
 `signoff_handoff`_       28,894       ECO       +0.125 ns      +0.640 ns      0         +0.013 ns   0         0       11,209 um2
 `signoff_handoff`_       28,894       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,209 um2
 `signoff_clean`_         28,894       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,209 um2
+`synthesis_final`_       21,412       netlist   n/a            n/a            n/a       n/a         n/a       n/a     3,117 um2
+`signoff_final_limits`_  28,894       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,209 um2
+`worst_paths`_           28,894       analysis  +0.134 ns      +0.645 ns      0         +0.012 ns   n/a       n/a     n/a
 =======================  ===========  ========  =============  =============  ========  ==========  ========  ======  ===========
+
+The ``worst_paths`` row splits the slack of ``signoff_final_limits`` by clock group, since the worst
+setup slack of that run (+0.069 ns) belongs to the reset bound on ``sec_ready``. The ``synthesis_ways`` row
+is from RTL before the freeze, and ``synthesis_final`` holds the count of the frozen RTL.
 
 Cells are those of the synthesized netlist up to placement and those of the layout, without fillers and
 taps, from the clock tree on. Area is that of cells and macros after repair, which covers 51% of the core
@@ -59,3 +66,6 @@ final hold margin.
 .. _repair_both_modes: repair_both_modes.rst
 .. _signoff_handoff: signoff_handoff.rst
 .. _signoff_clean: signoff_clean.rst
+.. _synthesis_final: synthesis_final.rst
+.. _signoff_final_limits: signoff_final_limits.rst
+.. _worst_paths: worst_paths.rst
