@@ -24,7 +24,7 @@ LATE_COMMON := flow/corners.tcl flow/timing_report.tcl flow/clock_report.tcl flo
 CTS_SCRIPTS := flow/cts.tcl flow/clock_trunk.tcl flow/port_buffers.tcl $(LATE_COMMON)
 ROUTE_SCRIPTS := flow/route.tcl flow/clock_trunk.tcl flow/port_buffers.tcl $(LATE_COMMON) $(ROUTE_HOOK)
 FINISH_SCRIPTS := flow/finish.tcl flow/clock_layers.py $(LATE_COMMON)
-VIEW_SCRIPTS := flow/abstract.tcl flow/timing_model.tcl flow/corners.tcl
+VIEW_SCRIPTS := flow/abstract.tcl flow/timing_model.tcl flow/corners.tcl flow/extract.tcl flow/abstract_tracks.py
 ECO_SCRIPTS := flow/eco.tcl flow/clock_trunk.tcl flow/port_buffers.tcl $(LATE_COMMON) $(ROUTE_HOOK)
 GDS_INPUTS := flow/gds.py flow/settings.tcl $(MACRO_VIEWS)
 
@@ -124,28 +124,56 @@ $(BUILD)/eco/coronet_pua.png: $(BUILD)/eco/coronet_pua.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 PICTURE_HIDE="M8 M9" \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/routed-picture.log 2>&1
 
-# Hand-off views: layout, netlist, abstract, constraints, and timing model and parasitics for each corner
+# Hand-off views: layout, netlist, abstract, constraints by mode, timing model and parasitics by corner, and the
+# layout rules report, listed in a manifest; intermediate files stay in views_work
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/coronet_pua.lef $(VIEWS)/coronet_pua_slow.lib $(VIEWS)/coronet_pua_fast.lib $(VIEWS)/coronet_pua.gds
+VIEWS_WORK := $(BUILD)/views_work
+VIEW_FILES := coronet_pua.gds coronet_pua.v coronet_pua.lef coronet_pua_slow.lib coronet_pua_fast.lib \
+    coronet_pua_slow.spef coronet_pua_typical.spef coronet_pua_fast.spef coronet_pua_func.sdc coronet_pua_shift.sdc \
+    layout_rules.txt
+views: $(VIEWS)/MANIFEST.txt
 
-$(VIEWS)/inputs.sha256: $(BUILD)/eco/coronet_pua.def FORCE
+# Drop the intermediate files that earlier runs left among the views
+$(VIEWS_WORK)/inputs.sha256: $(BUILD)/eco/coronet_pua.def FORCE
+	@rm -f $(VIEWS)/coronet_pua_closed.lef $(VIEWS)/views.sdc $(VIEWS)/inputs.sha256
 	$(call stamp,$< $(FLOW_COMMON) $(VIEW_SCRIPTS),$(TOOL_VERSIONS))
 
-$(VIEWS)/views.sdc: constraints/func.sdc
+$(VIEWS_WORK)/views.sdc: constraints/func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/coronet_pua.lef: $(VIEWS)/inputs.sha256 flow/abstract_tracks.py
+$(VIEWS)/coronet_pua.lef $(VIEWS)/coronet_pua.v $(VIEWS)/coronet_pua_func.sdc $(VIEWS)/coronet_pua_shift.sdc &: \
+    $(VIEWS_WORK)/inputs.sha256 flow/abstract_tracks.py
 	FLOW_OUT=$(BUILD) $(LAYOUT_RUN) flow/abstract.tcl 2>&1 | tee $(BUILD)/views-abstract.log
 	python3 flow/abstract_tracks.py --settings flow/settings.tcl --tracks $(BUILD)/floorplan/tracks.json \
-	    --lef $(VIEWS)/coronet_pua_closed.lef --out $@
+	    --lef $(VIEWS_WORK)/coronet_pua_closed.lef --out $(VIEWS)/coronet_pua.lef
 
-$(VIEWS)/coronet_pua_%.lib: $(VIEWS)/inputs.sha256 $(VIEWS)/views.sdc
+# Extract in OpenROAD, whose extraction equals sign-off's; the layout tool's read 8% more wire capacitance
+$(VIEWS_WORK)/coronet_pua.spef: $(VIEWS_WORK)/inputs.sha256 flow/extract.tcl
+	EXTRACT_DEF=$(BUILD)/eco/coronet_pua.def EXTRACT_SPEF=$@ openroad -no_init -threads 4 -exit flow/extract.tcl \
+	    > $(BUILD)/views-extract.log 2>&1 || { tail -5 $(BUILD)/views-extract.log; exit 1; }
+
+# The kit has one set of extraction rules, so each corner's parasitics are the same
+$(VIEWS)/coronet_pua_%.spef: $(VIEWS_WORK)/coronet_pua.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/coronet_pua_%.lib: $(VIEWS)/coronet_pua_%.spef $(VIEWS_WORK)/inputs.sha256 $(VIEWS_WORK)/views.sdc
 	FLOW_OUT=$(BUILD) VIEW_CORNER=$* $(LAYOUT_RUN) flow/timing_model.tcl 2>&1 | tee $(BUILD)/views-$*.log
 
 $(VIEWS)/coronet_pua.gds: $(BUILD)/eco/coronet_pua.gds
 	mkdir -p $(@D)
 	cp $< $@
+
+# Deliver the report with its findings, if any, and stop only on a run that reached no verdict
+$(VIEWS)/layout_rules.txt: $(BUILD)/eco/coronet_pua.def scripts/check_layout_rules.py scripts/layout_reader.py \
+    flow/settings.tcl constraints/func.sdc
+	mkdir -p $(@D)
+	python3 scripts/check_layout_rules.py --def $< --settings flow/settings.tcl --sdc constraints/func.sdc > $@; \
+	    cat $@; grep -qE '^layout_rules: (PASS|FAIL trunk_below_m5 )' $@
+
+$(VIEWS)/MANIFEST.txt: $(VIEW_FILES:%=$(VIEWS)/%) flow/views_manifest.py
+	python3 flow/views_manifest.py --views $(VIEWS) --out $@ $(VIEW_FILES)
 
 # Incremental repair on the routed block, rerouted and merged anew
 eco: $(BUILD)/eco/coronet_pua.gds

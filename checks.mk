@@ -19,17 +19,22 @@ SCAN_CHAINS ?= build/flow/place/scan_chains.tcl
 CI_LAYOUT ?= build/flow/ci/place/global.odb
 EQUIVALENCE_STAGES ?= build/flow/synth/stages
 
+# Hand-off views and the sign-off run that their timing models are compared with
+VIEWS_DIR ?= build/flow/views
+SIGNOFF_DIR ?= build/signoff/coronet_pua
+SPECIFICATION := doc/specification.rst
+
 .PHONY: checks check-layout-rules check-layout-rules-placed check-utilization check-clock-tree check-slvt \
-    check-scan-shift check-reset-x check-equivalence ci-equivalence
+    check-scan-shift check-reset-x check-equivalence ci-equivalence check-abstract views-correlation
 .PHONY: checks-bad check-layout-rules-bad check-utilization-bad check-clock-tree-bad check-slvt-bad \
-    check-scan-shift-bad check-reset-x-bad check-equivalence-bad
+    check-scan-shift-bad check-reset-x-bad check-equivalence-bad check-abstract-bad views-correlation-bad
 
 checks: check-layout-rules check-utilization check-clock-tree check-slvt check-scan-shift check-reset-x \
-    ci-equivalence
+    ci-equivalence check-abstract views-correlation
 
 # Run every check on its planted fault, each of which must fail
 BAD_CHECKS := check-layout-rules-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-scan-shift-bad \
-    check-reset-x-bad check-equivalence-bad
+    check-reset-x-bad check-equivalence-bad check-abstract-bad views-correlation-bad
 checks-bad:
 	mkdir -p $(CHECKS)/bad
 	for check in $(BAD_CHECKS); do \
@@ -153,3 +158,30 @@ check-equivalence-bad:
 	    || { echo "equivalence: FAIL can't run: no netlist from $(CI_LAYOUT)"; exit 1; }
 	python3 scripts/bad_inputs.py swap-cell --netlist $(CHECKS)/bad/global.v --out $(CHECKS)/bad/swapped.v
 	$(EQUIVALENCE_RUN) $(CHECKS)/bad/swapped.v $(EQUIVALENCE_STAGES) rtl/files.f $(WAYS) $(CHECKS)/bad/equivalence
+
+# Abstract read back: ports, pin table, supply pins, reserved tracks and coverage
+check-abstract:
+	mkdir -p $(CHECKS)/views
+	python3 scripts/check_abstract.py --lef $(VIEWS_DIR)/coronet_pua.lef --def $(ROUTED_DEF) --settings $(SETTINGS) \
+	    --netlist $(VIEWS_DIR)/coronet_pua.v --spec $(SPECIFICATION) | tee $(CHECKS)/views/abstract.txt
+
+# Expected to fail: an obstruction across one reserved M7 track and sec_valid moved to the east edge
+check-abstract-bad:
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/check_abstract.py --lef $(VIEWS_DIR)/coronet_pua.lef --def $(ROUTED_DEF) --settings $(SETTINGS) \
+	    --plant $(CHECKS)/bad/abstract.lef
+	python3 scripts/check_abstract.py --lef $(CHECKS)/bad/abstract.lef --def $(ROUTED_DEF) --settings $(SETTINGS) \
+	    --netlist $(VIEWS_DIR)/coronet_pua.v --spec $(SPECIFICATION) | tee $(CHECKS)/bad/abstract.txt
+
+# Timing models alone against the sign-off run's port timing at SS and FF, after sign-off
+views-correlation:
+	mkdir -p $(CHECKS)/views
+	python3 scripts/correlate_views.py --signoff $(SIGNOFF_DIR) --views $(VIEWS_DIR) --work $(CHECKS)/views/correlation \
+	    --out $(CHECKS)/views/correlation.txt
+
+# Expected to fail: the slow model with the setup arcs of the sec_ inputs 50 ps longer
+views-correlation-bad:
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/correlate_views.py --views $(VIEWS_DIR) --plant $(CHECKS)/bad/coronet_pua_slow.lib
+	python3 scripts/correlate_views.py --signoff $(SIGNOFF_DIR) --views $(VIEWS_DIR) \
+	    --slow-lib $(CHECKS)/bad/coronet_pua_slow.lib --work $(CHECKS)/bad/correlation --out $(CHECKS)/bad/correlation.txt

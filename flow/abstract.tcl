@@ -2,14 +2,15 @@
 
 source flow/settings.tcl
 set stage_dir $::env(FLOW_OUT)/views
-file mkdir $stage_dir
+set work_dir $::env(FLOW_OUT)/views_work
+file mkdir $stage_dir $work_dir
 
 # Read the routed block after the ECO stage
 read_db $::env(FLOW_OUT)/eco/coronet_pua.odb
 source flow/corners.tcl
 
 # Write the abstract with every used layer closed; the reserved tracks are opened in it afterwards
-write_abstract_lef -bloat_occupied_layers $stage_dir/coronet_pua_closed.lef
+write_abstract_lef -bloat_occupied_layers $work_dir/coronet_pua_closed.lef
 write_verilog $stage_dir/coronet_pua.v
 
 # Write each mode's constraints as they apply to the routed block's propagated trees

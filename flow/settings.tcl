@@ -38,6 +38,7 @@ set signal_layer_bottom M2
 set signal_layer_top M7
 set reserved_layers {M6 M7}
 set reserved_every 4
+set abstract_pin_clearance 0.1
 
 # Power grid
 set rail_width 0.018

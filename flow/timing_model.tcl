@@ -1,7 +1,8 @@
-# Timing model and parasitics of coronet_pua at one corner
+# Timing model of coronet_pua at one corner
 
 source flow/settings.tcl
 set stage_dir $::env(FLOW_OUT)/views
+set work_dir $::env(FLOW_OUT)/views_work
 file mkdir $stage_dir
 
 # Read the routed block with this corner's libraries alone, so that no other corner leaks into the model
@@ -9,16 +10,13 @@ set timing_corners $::env(VIEW_CORNER)
 read_db $::env(FLOW_OUT)/eco/coronet_pua.odb
 source flow/corners.tcl
 
-# Extract the wires; the kit has one set of extraction rules, so each corner's file holds the same values
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/coronet_pua_$timing_corners.spef
+# Read the parasitics extracted for the views
 read_spef $stage_dir/coronet_pua_$timing_corners.spef
 
 # Time the functional mode from constraints without driving cells, since the model would count the
 # clock port's driver into every arc
 set ::clock_tree_built 1
-set functional_constraints $stage_dir/views.sdc
+set functional_constraints $work_dir/views.sdc
 source flow/constraints.tcl
 write_timing_model -library_name coronet_pua_$timing_corners -cell_name coronet_pua \
     $stage_dir/coronet_pua_$timing_corners.lib

@@ -692,3 +692,27 @@ def net_shapes(net, design, library):
                     shapes.append((via_layer, last[0] + x0, last[1] + y0, last[0] + x1, last[1] + y1, "via"))
             continue
     return shapes
+
+
+def netlist_ports(path):
+    """Top-level ports of a flat Verilog netlist as {name: direction}, with buses taken bit by bit."""
+    ports = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise ReadError(f"can't read {path}: {error}")
+    with handle:
+        for line in handle:
+            match = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([\w$]+)\s*;", line)
+            if match:
+                direction, high, low, name = match.groups()
+                if high is None:
+                    ports[name] = direction
+                else:
+                    for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                        ports[f"{name}[{bit}]"] = direction
+            elif ports and re.match(r"\s*(wire|\w+\s+\w+\s*\()", line):
+                break
+    if not ports:
+        raise ReadError(f"{path} declares no ports")
+    return ports
