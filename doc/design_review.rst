@@ -8,8 +8,8 @@ severity, the fix or the reason for none, and the test or run that covers
 it. Test names are the testbench's runs (``test=NAME``). Rows S1 to S5 come
 from a second reading of the plan, rows A1 to A4 record changes that the
 implementation made to the architecture and that were reviewed the same
-way, and rows C1 to C6 come from the closure of the layout against the final
-limits.
+way, rows C1 to C6 come from the closure of the layout against the final
+limits, and rows V1 and V2 from the read-back of the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +224,18 @@ limits.
        and reset bounds and the two loops. No exception was found to give a
        margin away, and the design did not change.
      - ``worst_paths``, from the reports of ``signoff_final_limits``
+   * - V1
+     - The timing models were written on parasitics with 8.4% more net
+       capacitance than sign-off's extraction, so one ``map_`` output read
+       32 ps slow and up to 29 ps optimistic on hold.
+     - medium
+     - The views' parasitics come from an extraction equal to sign-off's,
+       and the correlation check fails on a gap of over 1% in capacitance.
+     - ``views_release`` (every port group within 10 ps of sign-off)
+   * - V2
+     - Every pin of the abstract lay under an obstruction of its own layer,
+       which a chip router can't reach.
+     - high
+     - The abstract clears 0.1 um round each pin in its layer's obstruction,
+       and the abstract check fails on a pin under an obstruction.
+     - ``views_release``, ``make check-abstract``

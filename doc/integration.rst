@@ -5,55 +5,78 @@ You place four copies of ``coronet_pua`` in the controller, one for each
 group of flash channels. Each copy is a hard block of 324.972 x 66.960 um
 that sits in a strip between the FTL map engine on its north side and the
 DRAM controller on its south side. This document lists what you need to
-place, connect and time a copy. The port functions are in the Coronet-PUA
-interface document.
+place, connect and time a copy, and it describes the views of the release.
+The port functions are in the Coronet-PUA interface document.
 
 Views
 -----
 
 ``make views`` writes every view into ``build/flow/views``:
 
-======================== ==============================================================
-File                     Contents
-======================== ==============================================================
-``coronet_pua.gds``      Layout, with the standard cells and macros merged
-``coronet_pua.v``        Final netlist with scan chains and clock trees
-``coronet_pua.lef``      Abstract: pins, supply straps, obstructions, reserved tracks
-                         open on M6 and M7
-``coronet_pua_slow.lib`` Timing model at SS (0.63 V, 100 C)
-``coronet_pua_fast.lib`` Timing model at FF
-``coronet_pua_*.spef``   Parasitics of each corner
-``coronet_pua_func.sdc`` Constraints of the functional mode
-``coronet_pua_shift.sdc`` Constraints of scan shift
-======================== ==============================================================
+========================== ==============================================================
+File                       Contents
+========================== ==============================================================
+``coronet_pua.gds``        Layout, with the standard cells and macros merged
+``coronet_pua.v``          Final netlist with scan chains and clock trees
+``coronet_pua.lef``        Abstract: pins, supply straps, obstructions, reserved tracks
+                           open on M6 and M7
+``coronet_pua_slow.lib``   Timing model of the functional mode at SS (0.63 V, 100 C)
+``coronet_pua_fast.lib``   Timing model of the functional mode at FF (0.77 V, 0 C)
+``coronet_pua_*.spef``     Parasitics for SS, TT and FF (the kit has one set of
+                           extraction rules, so the three files are equal)
+``coronet_pua_func.sdc``   Constraints of the functional mode
+``coronet_pua_shift.sdc``  Constraints of scan shift
+``layout_rules.txt``       Trunk clock wire below M5, wire on reserved tracks and
+                           unpadded listed cells, each count with its places
+``MANIFEST.txt``           Size and SHA-256 of each file, and the commit
+========================== ==============================================================
 
-Each timing model was written in a session with only its own corner loaded,
-from constraints without driving cells, so the fast model carries the fast
-clock-to-output delays. The macros inside have typical-only timing views,
-so every figure that passes through them is an estimate.
+The parasitics come from the same extraction as sign-off's. Each timing model
+was written in a session with only its own corner loaded, from constraints
+without driving cells. The record ``views_release`` compares every port
+group's slack in the models with sign-off's timing of the same ports, within
+10 ps, and reads the abstract back against the pin table.
 
-Pins and layers
----------------
+Pins and reserved tracks
+------------------------
 
-================= ========== ======== ==============================================
-Group             Edge       Layer    Notes
-================= ========== ======== ==============================================
-``sec_``          west       M4       Centre of the west edge
-``map_``          north      M5       Above the packer, x from about 265 to 316 um
-``unit_``         east       M4       With ``clk_unit`` and ``rst_unit_n``
-``clk_core``,     south      M5       Middle of the south edge (x about 162 um)
-``rst_core_n``
-``scan_``         south      M5       West end of the south edge
-VDD, VSS          top        M9       North-south straps, 1.6 um wide, 10.8 um
-                                      pitch, the block's supply pins
-================= ========== ======== ==============================================
+The pins, their edges, layers and spans are in the table of the
+specification's Pins section, which ``make check-abstract`` holds the LEF
+to. Signals inside the block use M1 to M7, and power uses M8 and M9. Every
+fourth track on M6 and M7 is left free across the whole die for chip nets
+that cross the strip:
 
-Signals inside the block use M1 to M7, and power uses M8 and M9. Every
-fourth track on M6 and M7 is left free across the whole block for chip nets
-that cross the strip, and the abstract shows those tracks open. Connect the
-supply to the M9 straps. The block's own static drop was 2.02% at the
-workload's power with the straps fed along their length, so the chip grid
-above it may add at most about 1% to stay within the 3% limit of each rail.
+========= =================== ====================== ============== ==========
+Layer     Direction           First free track from  Pitch of free  Free
+                              the die origin         tracks         tracks
+========= =================== ====================== ============== ==========
+M6        east-west           y = 0.016 um           0.256 um       262
+M7        north-south         x = 0.016 um           0.256 um       1,270
+========= =================== ====================== ============== ==========
+
+A 0.032 um wire on any of these tracks keeps 0.032 um of spacing to the
+block's own shapes. The abstract closes everything else on M1 to M7, apart
+from a 0.1 um window round each pin in its own layer.
+
+Supply
+------
+
+The supply pins are the M9 straps, which run north to south from y = 1.071
+to 65.889 um:
+
+======= ======== ======== ==================== ==========================
+Net     Layer    Width    First strap (x)      Pitch, count
+======= ======== ======== ==================== ==========================
+VDD     M9       1.6 um   5.08 to 6.68 um      10.8 um, 30 straps
+VSS     M9       1.6 um   1.88 to 3.48 um      10.8 um, 30 straps
+======= ======== ======== ==================== ==========================
+
+Under them, M8 straps (0.2 um, 5.4 um pitch) run east to west and stack down
+to the rails. Feed every M9 strap from the chip grid above it along its
+whole length. The block's own static drop was 2.02% of 0.7 V at the
+workload's power (``signoff_final_limits``) with each strap fed along its
+length, so the chip grid may add at most 0.98% down to the straps to keep
+within the 3% limit of each rail.
 
 Clocks and timing
 -----------------
@@ -61,7 +84,7 @@ Clocks and timing
 ``clk_core`` (1.111 ns) and ``clk_unit`` (1.876 ns) are asynchronous to each
 other. Both enter through their own trees: a fishbone on M5 and M6 for
 ``clk_core`` and a small tree at the east end for ``clk_unit``. The mean
-clock arrival at the registers, from the sign-off run ``signoff_handoff``:
+clock arrival at the registers, from the sign-off run ``signoff_final_limits``:
 
 ========== ======== ======== ========
 Clock      SS       TT       FF
@@ -70,38 +93,101 @@ clk_core   266 ps   202 ps   166 ps
 clk_unit   106 ps   78 ps    61 ps
 ========== ======== ======== ========
 
-The port budgets count from these mean arrivals: the ``sec_`` inputs may
+The port budgets count from these mean arrivals. The ``sec_`` inputs may
 arrive 500 ps after the ``clk_core`` edge, the ``map_`` outputs leave 445
 ps before the next one, and the ``unit_`` ports leave 940 ps of the
-``clk_unit`` period outside the block. Balance your own clock tree to the
-arrival above, or take the difference out of the budget. Hold was met with
-12 ps to spare at FF, so leave that margin inside the block when you time
-the chip flat.
+``clk_unit`` period outside the block. Balance your clock tree to the
+arrival above, or take the difference out of the budget.
 
-Resets and test
----------------
+When you time the chip with the Liberty models, note the following:
+
+* The models' setup and hold arcs hold the block's 5% OCV, but their delay
+  arcs are nominal. Derate the block's arcs as you derate your own cells,
+  or the clock-to-output figures read up to 25 ps optimistic at SS.
+* The models leave out the bound of 1.876 ns from the reset pins to
+  ``unit_valid``. Constrain it at the chip.
+* The reset pins' recovery arcs include the ``clk_unit`` insertion, so they
+  read 58 to 94 ps better than the block's own bound.
+* Only the functional mode has a model. Time scan shift from the netlist
+  and the parasitics.
+
+Hold inside the block was met with 12 ps to spare at FF. Keep at least 6 ps
+of that margin when you time the chip flat (netlist and SPEF of each copy),
+because the clock wires and loads at the boundary move hold inside the block
+by a few ps. This project has not run flat timing of the chip.
+
+Resets
+------
 
 Both reset pins are asynchronous and active low, and a reset on either of
-them resets the whole block. The synchronizers hold each domain in reset
-for two of its own clock edges after the pins release, so a pulse that
-clears them is enough. Restart the ``sec_`` source at a packet boundary
-after every reset.
+them resets the whole block.
 
-In scan shift, drive ``scan_en`` and ``scan_mode`` high and hold both reset
-pins high. There are 16 chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0
-to 14 on ``clk_core`` (280 flops each) and chain 15 on ``clk_unit`` (167
-flops). The scan flops have only an inverting output, and each one drives
-the next one's scan input directly, so a chain of odd length inverts the
-pattern. In the functional mode tie ``scan_en`` and
-``scan_mode`` low.
+============================ ================================================
+Rule                         Value
+============================ ================================================
+Assertion                    Asynchronous. ``sec_ready``, ``map_valid`` and
+                             ``unit_valid`` fall within one period of their
+                             clock.
+Release                      Two edges of each domain's own clock after the
+                             pin releases
+Shortest pulse               One that clears both synchronizers (no minimum
+                             in clock edges)
+After every reset            Restart the ``sec_`` source at a packet
+                             boundary. The unit port sends an abort marker.
+In scan shift                Hold both pins high
+============================ ================================================
+
+Scan
+----
+
+============================ ================================================
+Item                         Value
+============================ ================================================
+Functional mode              ``scan_en`` and ``scan_mode`` low
+Shift                        ``scan_en`` and ``scan_mode`` high, 100 MHz on
+                             both clocks
+Chains                       16, ``scan_in[i]`` to ``scan_out[i]``
+Chains 0 to 14               ``clk_core``, 280 flops each
+Chain 15                     ``clk_unit``, 167 flops
+Polarity                     Each scan flop has only an inverting output and
+                             drives the next one's scan input directly, so a
+                             chain of odd length inverts the pattern
+============================ ================================================
+
+Requirements on the real macros
+-------------------------------
+
+The block was routed and signed off with the kit's fake SRAMs. Before tape
+out the real macros must meet these conditions, or the block must be routed
+and signed off again with them:
+
+#. In the abstracts of the 256 x 128 RAM and the 128 x 64 register file, the
+   M4 obstruction must end at least 0.1 um from every signal pin. Routing
+   and sign-off used run-time copies of the kit's abstracts cut back so
+   (runs ``macro_pin_access``), and with the kit's own abstracts no via
+   reached the 256 x 128 pins.
+#. In the same abstracts, the M4 supply stripes must end at least 0.1 um
+   from every signal pin.
+#. The pins must keep the places, layers and sizes of the kit's abstracts,
+   on the left edge on M4.
+#. The access time of both macros must stay within the kit's typical
+   figure of 218 ps with its 10% derate, at SS, since every path through
+   them was timed on typical-only views.
+#. The power of each 256 x 128 RAM must stay within 4 mW, and that of each
+   128 x 64 within 2.5 mW, at the workload, since the drop analysis used
+   these figures.
+
+When the real views arrive, rerun from the routing stage with the real
+abstracts (pin access), then the whole sign-off with their slow and fast
+Liberty in place of the typical one and its 10% derate, the power and drop
+analysis with their power, DRC and LVS with their layouts, and ``make
+views`` with the views' checks.
 
 Known limits of the views
 -------------------------
 
-* The block was routed against run-time copies of the two macro abstracts,
-  in which the M4 obstruction and the supply stripes end 0.1 um from the
-  signal pins. Check this against the abstracts of the real macros before
-  you tape out.
-* ASAP7 has no antenna rules, so the pins carry no antenna figures.
-* The views have been read back into the place-and-route tool, not used at
-  a chip level yet.
+* ASAP7 has no antenna rules, so the pins carry no antenna figures and no
+  antenna check has judged the layout.
+* The DRC deck of sign-off checked sampled windows of the layout, not the
+  whole die.
+* The views have been read back and timed alone, not used at a chip level.

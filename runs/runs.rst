@@ -40,6 +40,7 @@ Run                      Cells        Stage     clk_core WNS   clk_unit WNS   TN
 `synthesis_final`_       21,412       netlist   n/a            n/a            n/a       n/a         n/a       n/a     3,117 um2
 `signoff_final_limits`_  28,894       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,209 um2
 `worst_paths`_           28,894       analysis  +0.134 ns      +0.645 ns      0         +0.012 ns   n/a       n/a     n/a
+`views_release`_         28,894       views     n/a            n/a            n/a       n/a         n/a       n/a     n/a
 =======================  ===========  ========  =============  =============  ========  ==========  ========  ======  ===========
 
 The ``worst_paths`` row splits the slack of ``signoff_final_limits`` by clock group, since the worst
@@ -69,3 +70,4 @@ final hold margin.
 .. _synthesis_final: synthesis_final.rst
 .. _signoff_final_limits: signoff_final_limits.rst
 .. _worst_paths: worst_paths.rst
+.. _views_release: views_release.rst
