@@ -5,7 +5,7 @@ You place four copies of ``coronet_pua`` in the controller, one for each
 group of flash channels. Each copy is a hard block of 324.972 x 66.960 um
 that sits in a strip between the FTL map engine on its north side and the
 DRAM controller on its south side. This document lists what you need to
-place, connect and time a copy, and it describes the views of the release.
+place, connect and time a copy, and it describes the views of release 1.0.
 The port functions are in the Coronet-PUA interface document.
 
 Views
@@ -44,7 +44,8 @@ The pins, their edges, layers and spans are in the table of the
 specification's Pins section, which ``make check-abstract`` holds the LEF
 to. Signals inside the block use M1 to M7, and power uses M8 and M9. Every
 fourth track on M6 and M7 is left free across the whole die for chip nets
-that cross the strip:
+that cross the strip. The figures are from the read-back of the release's
+LEF (``views_release``):
 
 ========= =================== ====================== ============== ==========
 Layer     Direction           First free track from  Pitch of free  Free
@@ -62,7 +63,7 @@ Supply
 ------
 
 The supply pins are the M9 straps, which run north to south from y = 1.071
-to 65.889 um:
+to 65.889 um, as the release's LEF gives them:
 
 ======= ======== ======== ==================== ==========================
 Net     Layer    Width    First strap (x)      Pitch, count
@@ -74,7 +75,7 @@ VSS     M9       1.6 um   1.88 to 3.48 um      10.8 um, 30 straps
 Under them, M8 straps (0.2 um, 5.4 um pitch) run east to west and stack down
 to the rails. Feed every M9 strap from the chip grid above it along its
 whole length. The block's own static drop was 2.02% of 0.7 V at the
-workload's power (``signoff_final_limits``) with each strap fed along its
+workload's power (``release_1_0``) with each strap fed along its
 length, so the chip grid may add at most 0.98% down to the straps to keep
 within the 3% limit of each rail.
 
@@ -84,7 +85,7 @@ Clocks and timing
 ``clk_core`` (1.111 ns) and ``clk_unit`` (1.876 ns) are asynchronous to each
 other. Both enter through their own trees: a fishbone on M5 and M6 for
 ``clk_core`` and a small tree at the east end for ``clk_unit``. The mean
-clock arrival at the registers, from the sign-off run ``signoff_final_limits``:
+clock arrival at the registers, from the sign-off run ``release_1_0``:
 
 ========== ======== ======== ========
 Clock      SS       TT       FF
@@ -103,18 +104,20 @@ When you time the chip with the Liberty models, note the following:
 
 * The models' setup and hold arcs hold the block's 5% OCV, but their delay
   arcs are nominal. Derate the block's arcs as you derate your own cells,
-  or the clock-to-output figures read up to 25 ps optimistic at SS.
+  or the clock-to-output figures read up to 25 ps optimistic at SS
+  (``views_release``).
 * The models leave out the bound of 1.876 ns from the reset pins to
   ``unit_valid``. Constrain it at the chip.
 * The reset pins' recovery arcs include the ``clk_unit`` insertion, so they
-  read 58 to 94 ps better than the block's own bound.
+  read 58 to 94 ps better than the block's own bound (``views_release``).
 * Only the functional mode has a model. Time scan shift from the netlist
   and the parasitics.
 
-Hold inside the block was met with 12 ps to spare at FF. Keep at least 6 ps
-of that margin when you time the chip flat (netlist and SPEF of each copy),
-because the clock wires and loads at the boundary move hold inside the block
-by a few ps. This project has not run flat timing of the chip.
+Hold inside the block was met with 12 ps to spare at FF (``release_1_0``).
+Keep at least 6 ps of that margin when you time the chip flat (netlist and
+SPEF of each copy), because the clock wires and loads at the boundary move
+hold inside the block by a few ps. This project has not run flat timing of
+the chip.
 
 Resets
 ------

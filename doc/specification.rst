@@ -35,26 +35,26 @@ which leaves the output margin to absorb unit-port stalls.
 Units and pipeline
 ------------------
 
-=================== ================ =====================================================
-Unit                Module           Function
-=================== ================ =====================================================
-ingress             ``cp_ingress``   Two-entry skid buffer, packet parse, configuration
-                                     registers, descriptor, beat and drain control, byte
-                                     window, four hashes a beat
-crossbar            ``cp_xbar``      Sends each position to its bank and the candidate
-                                     back to its lane. The lower position wins a bank
-head-table bank x4  ``cp_head_bank`` Read-modify-write of one bucket a beat, forwarding,
-                                     valid bits cleared at each sector start
+=================== ================= =====================================================
+Unit                Module            Function
+=================== ================= =====================================================
+ingress             ``cp_ingress``    Two-entry skid buffer, packet parse, configuration
+                                      registers, descriptor, beat and drain control, byte
+                                      window, four hashes a beat
+crossbar            ``cp_xbar``       Sends each position to its bank and the candidate
+                                      back to its lane. The lower position wins a bank
+head-table bank x4  ``cp_head_bank``  Read-modify-write of one bucket a beat, forwarding,
+                                      valid bits cleared at each sector start
 match lane x4       ``cp_match_lane`` History copy, history write schedule, verify
-token encoder       ``cp_token_enc`` Greedy parse, match merging, literal runs with a
-                                     16-position lookahead, bit stream
-packer              ``cp_packer``    Bit offset, 64-bit words, unit cuts, flush padding,
-                                     map record fields
-map delta           ``cp_map_delta`` Output register of the ``map_`` port
-unit FIFO           ``cp_unit_fifo`` Two-clock FIFO around the 128 x 64 macro, with a
-                                     128 x 1 flop column for ``unit_last``
-unit output         ``cp_unit_out``  Output register of the ``unit_`` port, abort marker
-=================== ================ =====================================================
+token encoder       ``cp_token_enc``  Greedy parse, match merging, literal runs with a
+                                      16-position lookahead, bit stream
+packer              ``cp_packer``     Bit offset, 64-bit words, unit cuts, flush padding,
+                                      map record fields
+map delta           ``cp_map_delta``  Output register of the ``map_`` port
+unit FIFO           ``cp_unit_fifo``  Two-clock FIFO around the 128 x 64 macro, with a
+                                      128 x 1 flop column for ``unit_last``
+unit output         ``cp_unit_out``   Output register of the ``unit_`` port, abort marker
+=================== ================= =====================================================
 
 Wrappers hold every macro, clock gate and synchronizer: ``cp_ram_hist``
 (256 x 128), ``cp_ram_2p`` (128 x 64, two clocks), ``cp_clock_gate``,
@@ -232,7 +232,9 @@ Pins
 ~~~~
 
 Pins sit on the die edge, on M4 along the short edges and on M5 along the
-long ones. Positions are measured from the die origin along the edge.
+long ones. Positions are measured from the die origin along the edge, as
+the floorplan of ``signoff_final_limits`` placed them, and ``make
+check-abstract`` holds the abstract to this table.
 
 ================== ====== ====== ====== ========================
 Ports              Count  Edge   Layer  Span along the edge (um)

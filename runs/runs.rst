@@ -41,6 +41,7 @@ Run                      Cells        Stage     clk_core WNS   clk_unit WNS   TN
 `signoff_final_limits`_  28,894       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,209 um2
 `worst_paths`_           28,894       analysis  +0.134 ns      +0.645 ns      0         +0.012 ns   n/a       n/a     n/a
 `views_release`_         28,894       views     n/a            n/a            n/a       n/a         n/a       n/a     n/a
+`release_1_0`_           28,894       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,209 um2
 =======================  ===========  ========  =============  =============  ========  ==========  ========  ======  ===========
 
 The ``worst_paths`` row splits the slack of ``signoff_final_limits`` by clock group, since the worst
@@ -71,3 +72,4 @@ final hold margin.
 .. _signoff_final_limits: signoff_final_limits.rst
 .. _worst_paths: worst_paths.rst
 .. _views_release: views_release.rst
+.. _release_1_0: release_1_0.rst

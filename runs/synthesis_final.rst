@@ -7,13 +7,13 @@ of commit ``17a0bdc`` (run ``signoff_final_limits``) gave the netlist that
 every later stage uses, and ``make ways`` in the working checkout of the same
 commit synthesized all three legal bucket widths.
 
-====  ======  ===========  ================  ==========  ===========
-WAYS  Cells   Logic cells  Sequential cells  Cell area   SLVT share
-====  ======  ===========  ================  ==========  ===========
-3     20,689  20,671                         3,013.2 um2 0.8%
-4     21,412  21,394       4,402             3,117.1 um2 0.6%
-5     21,328  21,310                         3,088.0 um2 1.3%
-====  ======  ===========  ================  ==========  ===========
+====  ======  ===========  ================  ===========  ===========
+WAYS  Cells   Logic cells  Sequential cells  Cell area    SLVT share
+====  ======  ===========  ================  ===========  ===========
+3     20,689  20,671                         3,013.2 um2  0.8%
+4     21,412  21,394       4,402             3,117.1 um2  0.6%
+5     21,328  21,310                         3,088.0 um2  1.3%
+====  ======  ===========  ================  ===========  ===========
 
 The count at WAYS 4 equals sign-off's ``synth_cells`` of 21,412 in
 ``signoff_final_limits``. Cells leave out the nine macros, logic cells also

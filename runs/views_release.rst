@@ -65,37 +65,40 @@ Timing models
 The tolerance is 10 ps on the slack of each port group's worst path. Sign-off
 times the block with 5% OCV, and the models were timed under the same
 derates. Their setup and hold arcs already hold the block's derates, but the
-delay arcs are nominal, so the chip must derate the block's arcs too.
+delay arcs are nominal, so the chip must derate the block's arcs too. Timed
+with no derate on the model, the clock-to-output figures read up to 25 ps
+optimistic at SS (``sec_ready`` 22.0 ps on its maximum, 17.7 ps on its
+minimum).
 
-=============  ==================  =======  ========  ======  ======  ========  ======
-Group          Figure              SS       SS        SS      FF      FF        FF
-               (slack, ps)         model    sign-off  diff    model   sign-off  diff
-=============  ==================  =======  ========  ======  ======  ========  ======
-``sec_``       setup               175.8    175.1     +0.7    355.4   354.8     +0.6
-``sec_``       hold                40.2     41.2      -1.0    15.0    15.8      -0.8
-``sec_ready``  clock to output     335.2    342.3     -7.0    438.5   442.7     -4.3
-               max
-``sec_ready``  clock to output     81.7     81.1      +0.6    37.4    36.9      +0.6
-               min
-``map_``       clock to output     258.9    259.9     -1.0    441.6   442.5     -0.9
-               max
-``map_``       clock to output     105.9    105.0     +0.8    47.0    46.5      +0.6
-               min
-``unit_ready`` setup               644.3    645.4     -1.1    741.3   741.8     -0.5
-``unit_ready`` hold                41.6     44.3      -2.7    15.1    16.3      -1.2
-``unit_``      clock to output     653.2    658.4     -5.2    747.3   751.4     -4.1
-               max
-``unit_``      clock to output     85.3     85.2      +0.1    40.5    40.4      +0.1
-               min
-``scan_``      setup               358.7    357.7     +0.9    501.4   500.8     +0.6
-``scan_``      hold                43.3     44.3      -1.0    14.1    14.9      -0.8
-``scan_``      clock to output     333.1    334.8     -1.6    489.4   490.7     -1.3
-               max
-``scan_``      clock to output     94.4     93.8      +0.6    46.7    46.0      +0.7
-               min
-Resets         recovery            769.2    675.5     +93.7   908.6   850.8     +57.7
-Resets         to an output        65.5     69.1      -3.7    273.7   276.1     -2.4
-=============  ==================  =======  ========  ======  ======  ========  ======
+==============  ==================  =======  ========  ======  ======  ========  ======
+Group           Figure              SS       SS        SS      FF      FF        FF
+                (slack, ps)         model    sign-off  diff    model   sign-off  diff
+==============  ==================  =======  ========  ======  ======  ========  ======
+``sec_``        setup               175.8    175.1     +0.7    355.4   354.8     +0.6
+``sec_``        hold                40.2     41.2      -1.0    15.0    15.8      -0.8
+``sec_ready``   clock to output     335.2    342.3     -7.0    438.5   442.7     -4.3
+                max
+``sec_ready``   clock to output     81.7     81.1      +0.6    37.4    36.9      +0.6
+                min
+``map_``        clock to output     258.9    259.9     -1.0    441.6   442.5     -0.9
+                max
+``map_``        clock to output     105.9    105.0     +0.8    47.0    46.5      +0.6
+                min
+``unit_ready``  setup               644.3    645.4     -1.1    741.3   741.8     -0.5
+``unit_ready``  hold                41.6     44.3      -2.7    15.1    16.3      -1.2
+``unit_``       clock to output     653.2    658.4     -5.2    747.3   751.4     -4.1
+                max
+``unit_``       clock to output     85.3     85.2      +0.1    40.5    40.4      +0.1
+                min
+``scan_``       setup               358.7    357.7     +0.9    501.4   500.8     +0.6
+``scan_``       hold                43.3     44.3      -1.0    14.1    14.9      -0.8
+``scan_``       clock to output     333.1    334.8     -1.6    489.4   490.7     -1.3
+                max
+``scan_``       clock to output     94.4     93.8      +0.6    46.7    46.0      +0.7
+                min
+Resets          recovery            769.2    675.5     +93.7   908.6   850.8     +57.7
+Resets          to an output        65.5     69.1      -3.7    273.7   276.1     -2.4
+==============  ==================  =======  ========  ======  ======  ========  ======
 
 Every difference lies within 10 ps but the reset pins' recovery. Sign-off
 bounds the reset pins with a delay that ignores clock latency, while a

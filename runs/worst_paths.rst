@@ -88,8 +88,9 @@ clk_core          ``u_bank[3].u_head``             ``u_bank[3].u_head``         
 clk_unit          ``u_fifo.u_sync_write``          ``u_out.skid_data[20]``          +0.013  0       scan path
                   ``.sync_stage1[7]``
 clk_unit          ``u_out.out_data[16]``           ``u_out.out_data[53]``           +0.014  1       unit output
-clk_unit          ``u_out.out_data[34]``,          ``u_out.skid_data[55]``, ``[4]``, +0.014  1       unit output
-                  ``[5]``, ``[4]``                 ``[15]``                         +0.015
+clk_unit          ``u_out.out_data[34]``           ``u_out.skid_data[55]``          +0.014  1       unit output
+clk_unit          ``u_out.out_data[5]``            ``u_out.skid_data[4]``           +0.014  1       unit output
+clk_unit          ``u_out.out_data[4]``            ``u_out.skid_data[15]``          +0.015  1       unit output
 ================  ===============================  ===============================  ======  ======  ==================
 
 Shift mode gives the same ten paths and slacks, because the scan flop's
