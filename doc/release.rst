@@ -6,8 +6,8 @@ a clean checkout of that commit rebuilt the block from the RTL to the
 hand-off views, and sign-off under the release bars gave SIGNOFF PASS with
 nothing pending (run ``release_1_0``). All nine of the project's own checks
 passed on the same build, and each failed on its planted fault. CI passed on
-that commit in a fresh clone. Later commits change only the records of that
-run.
+that commit in a fresh clone. Later commits change only documents and run
+records.
 
 Views
 -----
