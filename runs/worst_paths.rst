@@ -31,9 +31,9 @@ shift, clk_unit   same five paths as func                                       
 
 The worst ``clk_core`` paths start at the ingress skid buffer's head flag,
 which decides ``advance``, the pipeline's single stall. About 410 ps go to
-forming ``advance`` and carrying it 230 um east to the packer, and 470 ps to
-the packer's word and unit counters, where ``unit_number`` takes its carry
-from a 24-bit increment. The bank path is the way qualification of the
+forming ``advance`` and carrying it about 200 um east to the packer, and
+470 ps to the packer's word and unit counters, where ``unit_number`` takes
+its carry from a 24-bit increment. The bank path is the way qualification of the
 update stage: tag compare, position compare and the offset subtract of four
 ways, then the priority pick, all in ``u_bank[1]``.
 
@@ -142,8 +142,8 @@ first things to try, in order:
    core synchronizer, not from a gate on the reset tree, which takes the
    tightest path out.
 #. Register ``advance`` once at the middle of the strip, with one more word
-   of skid in the ingress, so that the stall no longer crosses 230 um in the
-   same cycle as the packer's counters.
+   of skid in the ingress, so that the stall no longer crosses about 200 um
+   in the same cycle as the packer's counters.
 #. Move the bank's offset subtract into the lookup stage, where the stored
    positions arrive from the macro with 0.73 ns to spare.
 
