@@ -49,12 +49,13 @@ with ``sec_cfg`` high is a configuration word, which is a packet of its own.
 A word that starts a packet with ``sec_cfg`` low starts a data packet (one
 sector), and its ``sec_lba`` is captured.
 
-A data packet is exactly 1,024 words, counted by the block. Inside a data
-packet ``sec_cfg`` is not looked at. ``sec_last`` must be high on word 1,023
-and low on every other word. A sector that breaks this rule is marked bad:
-it is compressed and packed like any other, but no map record is sent for
-it. Note that the block does not find a packet start by itself, so a source
-that loses its place stays out of step until the next reset.
+A data packet is exactly 1,024 words, counted by the block. ``sec_last``
+must be high on word 1,023 and low on every other word. A sector that breaks
+this rule is marked bad: it is compressed and packed like any other, but no
+map record is sent for it. From release 1.1 on, ``sec_cfg`` must be low on
+every word of a data packet. The block still does not look at it inside a
+sector that it counts in step, but it does while it hunts for a packet start
+(see Resynchronization).
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~
@@ -81,6 +82,69 @@ the earlier sector's tail. A flush, or a change of ``cw_size`` or
 taken. The marker travels down the pipeline like a sector word and reaches
 the packer without a following sector. A geometry change therefore always
 starts a new unit.
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 finds a packet start again after the source has slipped. A
+source that has lost its place but still frames its own packets puts
+``sec_last`` at the same word index, other than 1,023, in every sector that
+the block counts, and leaves word 1,023 low. A single flag error does not
+repeat. The block therefore watches the first early ``sec_last`` of each
+sector and hunts for a packet start only when that pattern repeats.
+
+For every sector the block records the word index of its first early
+``sec_last``, the first word with ``sec_last`` high among words 0 to 1,022.
+The index is kept for the next sector only when the sector also has
+``sec_last`` low on word 1,023. Any other sector leaves no recorded index.
+The block enters the hunt when it takes word 1,023 of a sector and all
+three of these hold:
+
+* ``sec_last`` is low on word 1,023,
+* the sector has an early ``sec_last``, and
+* the sector counted just before it left a recorded index, and the first
+  early ``sec_last`` came at that word index.
+
+The sector is still a bad sector. It is packed without a record, and so are
+the sectors counted before it. Words dropped in the hunt belong to no
+sector, so the recorded index that the next sector is compared with is that
+of the sector which started the hunt.
+
+In the hunt the block takes words from the port at the normal rate and
+drops them. A dropped word reaches no hash, bank, lane, history RAM,
+encoder or packer, and no unit byte or record comes of it. The hunt ends
+on the first word taken that has either flag high:
+
+* A word with ``sec_cfg`` high is a configuration word, whatever its
+  ``sec_last``. It is applied exactly as between sectors in step (including
+  a flush or a geometry change), and the hunt ends. The next word with
+  ``sec_cfg`` low starts a data packet.
+* A word with ``sec_cfg`` low and ``sec_last`` high is dropped, and the hunt
+  ends. The next word starts a packet.
+
+A reset on either pin ends the hunt and clears the recorded index.
+
+A source that slips loses the sectors up to the end of the hunt. For
+example, a source that drops the last 500 words of sector B and then sends
+C, D and E whole gives these block sectors: B's 524 words with C's first
+500 (first early ``sec_last`` at word 523, bad), then C's last 524 words
+with D's first 500 (again at word 523, so the hunt starts). The hunt drops
+D's last 524 words and ends on D's word 1,023, so E is the first sector in
+step again. B, C and D are lost, and E's record is the first to leave.
+
+A hunt starts only on two sectors in a row that both lack ``sec_last`` on
+word 1,023 and both have their first early ``sec_last`` at one index, which
+is what a source that has slipped shows. Traffic in step that never shows
+this pattern is unchanged by release 1.1 in every unit byte, record and
+cycle, flag errors included, so a flag error still spoils only its own
+sector. Note that a source in step that moves ``sec_last`` to the same
+early index in two sectors in a row is taken for a slipped one: the sectors
+up to the end of the hunt are lost. A source whose packets are not 1,024
+words long moves its ``sec_last`` from sector to sector, so it never repeats
+an index and stays out of step, as in release 1.0.
+
+Release 1.0 has no hunt. A source that loses its place stays out of step
+until the next reset, every later sector is bad, and no record leaves.
 
 Compression
 -----------
@@ -260,4 +324,11 @@ First cycle after a reset                    ``sec_ready`` stays low until the c
                                              synchronizer has released. A word offered while
                                              ``sec_ready`` is low is not taken.
 Records and units in flight at a reset       Handled by the receiver rule above.
+A configuration word in the hunt             Applied as between sectors, and the hunt ends,
+                                             whatever its ``sec_last`` (release 1.1).
+A reset in the hunt                          The hunt ends and the recorded index is cleared
+                                             (release 1.1).
+A stall of the packer or of ``unit_ready``   Words are still taken and dropped. A configuration
+in the hunt                                  word that needs a flush marker waits for the stall
+                                             to end, as between sectors.
 ============================================ ===================================================
