@@ -247,4 +247,5 @@ clean:
 	rm -rf $(BUILD)
 
 include ci.mk
+include eco1.mk
 -include checks.mk

@@ -1,0 +1,58 @@
+# ECO 1: resynchronization on sec_last, applied to a copy of the 1.0 sources and to the routed 1.0 database
+
+ECO1 := build/eco1
+ECO1_SOURCE := $(ECO1)/src
+ECO1_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/cases.patch eco/bench.patch)
+ECO1_COPIED := rtl model tb tests design.json
+ECO1_INPUTS := $(shell find $(ECO1_COPIED) -type f -not -name '*.pyc' 2>/dev/null | sort) $(ECO1_PATCHES) eco/design.json
+
+.PHONY: eco1-source eco1-synth eco1
+
+# Copy the 1.0 sources, apply the patches in order, and write the cases again from the patched model
+eco1-source: $(ECO1_SOURCE)/done.sha256
+
+$(ECO1)/source.sha256: FORCE
+	$(call stamp,$(ECO1_INPUTS),$(ECO1_PATCHES))
+
+$(ECO1_SOURCE)/done.sha256: $(ECO1)/source.sha256
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r $(ECO1_COPIED) $(ECO1_SOURCE)/
+	find $(ECO1_SOURCE) -name '__pycache__' -prune -exec rm -rf {} +
+	for patch in $(ECO1_PATCHES); do \
+	    echo "eco1: applying $$patch"; \
+	    patch --no-backup-if-mismatch -p1 -d $(ECO1_SOURCE) < $$patch || exit 1; \
+	done
+	cd $(ECO1_SOURCE) && python3 tests/gen_cases.py
+	cp $< $@
+
+# Synthesis of the patched copy, for the equivalence proof and the names of the new registers
+ECO1_FILES := $(ECO1)/files.f
+eco1-synth: $(ECO1)/synth/coronet_pua.v
+
+$(ECO1_FILES): $(ECO1_SOURCE)/done.sha256
+	sed -e 's#^rtl/#$(ECO1_SOURCE)/rtl/#' rtl/files.f > $@
+
+$(ECO1)/synth/inputs.sha256: $(ECO1_FILES) FORCE
+	$(call stamp,$(ECO1_FILES) $(shell cat $(ECO1_FILES) 2>/dev/null) tools/synth.tcl constraints/func.sdc,WAYS=$(WAYS) $(TOOL_VERSIONS))
+
+$(ECO1)/synth/coronet_pua.v: $(ECO1)/synth/inputs.sha256
+	SYNTH_OUT=$(ECO1)/synth SYNTH_WAYS=$(WAYS) SYNTH_FILES=$(ECO1_FILES) SYNTH_SDC=constraints/func.sdc \
+	    $(SYNTHESIS_RUN) 2>&1 | tee $(ECO1)/synth.log
+	cat $(ECO1)/synth/summary.txt
+
+# The ECO stage on the routed 1.0 database
+ECO1_SCRIPTS := flow/eco1.tcl flow/clock_trunk.tcl $(LATE_COMMON) $(ROUTE_HOOK)
+eco1: $(BUILD)/eco1/coronet_pua.gds
+
+$(BUILD)/eco1/inputs.sha256: $(BUILD)/eco/coronet_pua.def $(ECO1)/synth/coronet_pua.v FORCE
+	$(call stamp,$(BUILD)/eco/coronet_pua.def $(ECO1)/synth/coronet_pua.v $(FLOW_COMMON) $(ECO1_SCRIPTS),$(TOOL_VERSIONS))
+
+$(BUILD)/eco1/coronet_pua.def: $(BUILD)/eco1/inputs.sha256
+	FLOW_OUT=$(BUILD) ECO_NETLIST=$(ECO1)/synth/coronet_pua.v $(ROUTE_ENV) $(LAYOUT_RUN) flow/eco1.tcl 2>&1 \
+	    | tee $(BUILD)/eco1.log
+	python3 flow/clock_layers.py --settings flow/settings.tcl --def $@ --report $(BUILD)/eco1/clock_layers.txt
+	cat $(BUILD)/eco1/changes.txt $(BUILD)/eco1/timing.txt
+
+$(BUILD)/eco1/coronet_pua.gds: $(BUILD)/eco1/coronet_pua.def $(GDS_INPUTS)
+	$(PYTHON_EXE) flow/gds.py --settings flow/settings.tcl --def $< --out $@ 2>&1 | tee $(BUILD)/eco1-gds.log
