@@ -38,7 +38,7 @@ endef
 .PHONY: all synth floorplan place picture check-floorplan ci-flow ways clean FORCE unit-picture worst-paths
 .PHONY: cts route final gds routed-picture views eco signoff release
 
-all: eco views
+all: eco views eco1 views-eco1
 
 # Synthesis
 synth: $(BUILD)/synth/coronet_pua.v
@@ -189,11 +189,14 @@ $(BUILD)/eco/coronet_pua.def: $(BUILD)/eco/inputs.sha256
 $(BUILD)/eco/coronet_pua.gds: $(BUILD)/eco/coronet_pua.def $(GDS_INPUTS)
 	$(PYTHON_EXE) flow/gds.py --settings flow/settings.tcl --def $< --out $@ 2>&1 | tee $(BUILD)/eco-gds.log
 
-# Everything from the sources to the layout, then the sign-off run
+# Everything from the sources to the layout, then the sign-off run of release 1.0 and of ECO 1, one after
+# the other, each followed by the project's own checks
 SIGNOFF_FLAGS ?=
-signoff: eco views
+signoff: eco views eco1 views-eco1
 	signoff run signoff/coronet_pua.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+	signoff run signoff/coronet_pua_eco1.toml $(SIGNOFF_FLAGS)
+	$(MAKE) checks-eco1
 
 # The same with the release bars, under which nothing may be open
 release:

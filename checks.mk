@@ -18,6 +18,7 @@ SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_CHAINS ?= build/flow/place/scan_chains.tcl
 CI_LAYOUT ?= build/flow/ci/place/global.odb
 EQUIVALENCE_STAGES ?= build/flow/synth/stages
+RTL_FILE_LIST ?= rtl/files.f
 
 # Hand-off views and the sign-off run that their timing models are compared with
 VIEWS_DIR ?= build/flow/views
@@ -25,7 +26,8 @@ SIGNOFF_DIR ?= build/signoff/coronet_pua
 SPECIFICATION := doc/specification.rst
 
 .PHONY: checks check-layout-rules check-layout-rules-placed check-utilization check-clock-tree check-slvt \
-    check-scan-shift check-reset-x check-equivalence ci-equivalence check-abstract views-correlation
+    check-scan-shift check-reset-x check-equivalence ci-equivalence check-abstract views-correlation \
+    check-equivalence-final
 .PHONY: checks-bad check-layout-rules-bad check-utilization-bad check-clock-tree-bad check-slvt-bad \
     check-scan-shift-bad check-reset-x-bad check-equivalence-bad check-abstract-bad views-correlation-bad
 
@@ -126,7 +128,7 @@ check-scan-shift-bad:
 
 # Control outputs known from reset on, in four states
 check-reset-x:
-	python3 scripts/reset_x.py prepare --files rtl/files.f --out $(CHECKS)/reset_x
+	python3 scripts/reset_x.py prepare --files $(RTL_FILE_LIST) --out $(CHECKS)/reset_x
 	$(call simulate,$(CHECKS)/reset_x/sources.f,reset_x_tb) > $(CHECKS)/reset_x/sim.log 2>&1; \
 	    python3 scripts/reset_x.py judge --log $(CHECKS)/reset_x/sim.log --status $$? | tee $(CHECKS)/reset_x/result.txt
 
@@ -146,6 +148,10 @@ check-equivalence:
 	    > $(CHECKS)/equivalence/netlist.log 2>&1 \
 	    || { echo "equivalence: FAIL can't run: no netlist from $(CI_LAYOUT)"; exit 1; }
 	$(EQUIVALENCE_RUN) $(CHECKS)/equivalence/global.v $(EQUIVALENCE_STAGES) rtl/files.f $(WAYS) $(CHECKS)/equivalence
+
+# A final netlist against the RTL
+check-equivalence-final:
+	$(EQUIVALENCE_RUN) $(FINAL_NETLIST) $(EQUIVALENCE_STAGES) $(RTL_FILE_LIST) $(WAYS) $(CHECKS)/equivalence_final
 
 ci-equivalence: ci-flow
 	$(MAKE) --no-print-directory check-equivalence

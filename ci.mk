@@ -4,9 +4,9 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/coronet_pua.toml
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-function ci-early
+.PHONY: ci ci-model ci-function ci-early ci-eco1
 
-ci: ci-model ci-function ci-flow ci-equivalence ci-early
+ci: ci-model ci-function ci-flow ci-equivalence ci-early ci-eco1
 	@echo "CI PASS"
 
 # Reference model round trip, and its failure on a corrupted unit
@@ -24,3 +24,8 @@ ci-function:
 # Constraints and taps on the globally placed layout
 ci-early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/ci/place/global.def --out $(CI_OUT)/early
+
+# ECO 1: the patched copy's model round trip, and its bench, coverage and mutants
+ci-eco1: eco1-source
+	cd $(ECO1_SOURCE) && python3 model/coronet_model.py --sectors 24
+	$(SIGNOFF) run signoff/coronet_pua_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/eco1

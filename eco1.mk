@@ -56,3 +56,43 @@ $(BUILD)/eco1/coronet_pua.def: $(BUILD)/eco1/inputs.sha256
 
 $(BUILD)/eco1/coronet_pua.gds: $(BUILD)/eco1/coronet_pua.def $(GDS_INPUTS)
 	$(PYTHON_EXE) flow/gds.py --settings flow/settings.tcl --def $< --out $@ 2>&1 | tee $(BUILD)/eco1-gds.log
+
+# Hand-off views of the ECO database, made by the 1.0 view rules in a folder of their own whose eco stage is
+# the ECO 1 layout
+ECO1_ROOT := $(BUILD)/release_1_1
+ECO1_VIEWS := $(ECO1_ROOT)/views
+ECO1_LAYOUT := $(addprefix $(ECO1_ROOT)/eco/coronet_pua.,odb def gds v spef)
+views-eco1: $(ECO1_VIEWS)/MANIFEST.txt
+
+$(ECO1_ROOT)/eco/coronet_pua.%: $(BUILD)/eco1/coronet_pua.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_ROOT)/floorplan/tracks.json: $(BUILD)/floorplan/tracks.json
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_VIEWS)/MANIFEST.txt: $(ECO1_LAYOUT) $(ECO1_ROOT)/floorplan/tracks.json $(BUILD)/eco1/coronet_pua.gds FORCE
+	$(MAKE) --no-print-directory views BUILD=$(ECO1_ROOT) $(addprefix -o ,$(ECO1_LAYOUT))
+
+# Picture of the ECO layout
+routed-picture-eco1: $(BUILD)/eco1/coronet_pua.png
+
+$(BUILD)/eco1/coronet_pua.png: $(BUILD)/eco1/coronet_pua.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 PICTURE_HIDE="M8 M9" \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/routed-picture-eco1.log 2>&1
+
+# The project's own checks on the ECO database, its patched RTL and its views. The proof takes the 1.0
+# synthesis as its hints, because the ECO netlist is the 1.0 netlist with a patch, not a new synthesis.
+ECO1_EQUIVALENCE_STAGES := $(BUILD)/synth/stages
+ECO1_CHECK_VARS := CHECKS=build/checks/eco1 PLACED_DEF=$(BUILD)/eco1/coronet_pua.def \
+    ROUTED_DEF=$(BUILD)/eco1/coronet_pua.def CLOCK_LAYOUT=$(BUILD)/eco1/coronet_pua.odb \
+    CLOCK_SPEF=$(BUILD)/eco1/coronet_pua.spef SYNTH_NETLIST=$(ECO1)/synth/coronet_pua.v \
+    FINAL_NETLIST=$(BUILD)/eco1/coronet_pua.v SCAN_CHAINS=$(BUILD)/eco1/scan_chains.tcl RTL_FILE_LIST=$(ECO1_FILES) \
+    EQUIVALENCE_STAGES=$(ECO1_EQUIVALENCE_STAGES) VIEWS_DIR=$(ECO1_VIEWS) SIGNOFF_DIR=build/signoff/coronet_pua_eco1
+ECO1_CHECKS := check-layout-rules check-utilization check-clock-tree check-slvt check-scan-shift check-reset-x \
+    check-equivalence-final check-abstract views-correlation
+checks-eco1: $(ECO1_FILES)
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) $(ECO1_CHECK_VARS)
+
+.PHONY: views-eco1 routed-picture-eco1 checks-eco1
