@@ -29,13 +29,14 @@ SPECIFICATION := doc/specification.rst
     check-scan-shift check-reset-x check-equivalence ci-equivalence check-abstract views-correlation \
     check-equivalence-final
 .PHONY: checks-bad check-layout-rules-bad check-utilization-bad check-clock-tree-bad check-slvt-bad \
-    check-scan-shift-bad check-reset-x-bad check-equivalence-bad check-abstract-bad views-correlation-bad
+    check-scan-shift-bad check-reset-x-bad check-equivalence-bad check-abstract-bad views-correlation-bad \
+    check-equivalence-final-bad
 
 checks: check-layout-rules check-utilization check-clock-tree check-slvt check-scan-shift check-reset-x \
     ci-equivalence check-abstract views-correlation
 
 # Run every check on its planted fault, each of which must fail
-BAD_CHECKS := check-layout-rules-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-scan-shift-bad \
+BAD_CHECKS ?= check-layout-rules-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-scan-shift-bad \
     check-reset-x-bad check-equivalence-bad check-abstract-bad views-correlation-bad
 checks-bad:
 	mkdir -p $(CHECKS)/bad
@@ -164,6 +165,13 @@ check-equivalence-bad:
 	    || { echo "equivalence: FAIL can't run: no netlist from $(CI_LAYOUT)"; exit 1; }
 	python3 scripts/bad_inputs.py swap-cell --netlist $(CHECKS)/bad/global.v --out $(CHECKS)/bad/swapped.v
 	$(EQUIVALENCE_RUN) $(CHECKS)/bad/swapped.v $(EQUIVALENCE_STAGES) rtl/files.f $(WAYS) $(CHECKS)/bad/equivalence
+
+# Expected to fail: one AND gate of the final netlist turned into an OR gate
+check-equivalence-final-bad:
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/bad_inputs.py swap-cell --netlist $(FINAL_NETLIST) --out $(CHECKS)/bad/final_swapped.v
+	$(EQUIVALENCE_RUN) $(CHECKS)/bad/final_swapped.v $(EQUIVALENCE_STAGES) $(RTL_FILE_LIST) $(WAYS) \
+	    $(CHECKS)/bad/equivalence_final
 
 # Abstract read back: ports, pin table, supply pins, reserved tracks and coverage
 check-abstract:

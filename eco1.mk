@@ -82,9 +82,8 @@ $(BUILD)/eco1/coronet_pua.png: $(BUILD)/eco1/coronet_pua.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 PICTURE_HIDE="M8 M9" \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/routed-picture-eco1.log 2>&1
 
-# The project's own checks on the ECO database, its patched RTL and its views. The proof takes the 1.0
-# synthesis as its hints, because the ECO netlist is the 1.0 netlist with a patch, not a new synthesis.
-ECO1_EQUIVALENCE_STAGES := $(BUILD)/synth/stages
+# The project's own checks on the ECO database, its patched RTL and its views
+ECO1_EQUIVALENCE_STAGES := $(ECO1)/synth/stages
 ECO1_CHECK_VARS := CHECKS=build/checks/eco1 PLACED_DEF=$(BUILD)/eco1/coronet_pua.def \
     ROUTED_DEF=$(BUILD)/eco1/coronet_pua.def CLOCK_LAYOUT=$(BUILD)/eco1/coronet_pua.odb \
     CLOCK_SPEF=$(BUILD)/eco1/coronet_pua.spef SYNTH_NETLIST=$(ECO1)/synth/coronet_pua.v \
@@ -92,7 +91,13 @@ ECO1_CHECK_VARS := CHECKS=build/checks/eco1 PLACED_DEF=$(BUILD)/eco1/coronet_pua
     EQUIVALENCE_STAGES=$(ECO1_EQUIVALENCE_STAGES) VIEWS_DIR=$(ECO1_VIEWS) SIGNOFF_DIR=build/signoff/coronet_pua_eco1
 ECO1_CHECKS := check-layout-rules check-utilization check-clock-tree check-slvt check-scan-shift check-reset-x \
     check-equivalence-final check-abstract views-correlation
-checks-eco1: $(ECO1_FILES)
+checks-eco1: $(ECO1_FILES) $(ECO1)/synth/coronet_pua.v
 	$(MAKE) --no-print-directory $(ECO1_CHECKS) $(ECO1_CHECK_VARS)
 
-.PHONY: views-eco1 routed-picture-eco1 checks-eco1
+# Each own check that reads the ECO's layout, netlists or views, on its planted fault
+ECO1_BAD_CHECKS := check-layout-rules-bad check-utilization-bad check-slvt-bad check-scan-shift-bad \
+    check-equivalence-final-bad check-abstract-bad views-correlation-bad
+checks-bad-eco1: $(ECO1_FILES) $(ECO1)/synth/coronet_pua.v
+	$(MAKE) --no-print-directory checks-bad $(ECO1_CHECK_VARS) BAD_CHECKS="$(ECO1_BAD_CHECKS)"
+
+.PHONY: views-eco1 routed-picture-eco1 checks-eco1 checks-bad-eco1

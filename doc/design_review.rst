@@ -9,7 +9,11 @@ it. Test names are the testbench's runs (``test=NAME``). Rows S1 to S5 come
 from a second reading of the plan, rows A1 to A4 record changes that the
 implementation made to the architecture and that were reviewed the same
 way, rows C1 to C6 come from the closure of the layout against the final
-limits, and rows V1 and V2 from the read-back of the hand-off views.
+limits, and rows V1 and V2 from the read-back of the hand-off views. Rows
+E1 to E11 cover ECO 1, the hunt for a packet start of release 1.1: E1 to
+E5 from the review of its plan, E6 to E10 from a review of the ECO's own
+design (the RTL change, the stage's steps and the frozen table) before the
+patch was written, and E11 from the first proof of the patched netlist.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +243,97 @@ limits, and rows V1 and V2 from the read-back of the hand-off views.
      - The abstract clears 0.1 um round each pin in its layer's obstruction,
        and the abstract check fails on a pin under an obstruction.
      - ``views_release``, ``make check-abstract``
+   * - E1
+     - With a hunt on any word 1,023 that lacks ``sec_last``, traffic in
+       step with flag errors loses good sectors: a sector without
+       ``sec_last`` starts a hunt that cuts the next sector's framing.
+     - high
+     - The hunt starts only when two sectors in a row lack ``sec_last`` on
+       word 1,023 and have their first early ``sec_last`` at one index.
+     - ``test=config`` and ``test=random`` give the 1.0 results byte for
+       byte, ``test=geometry`` recovers from a 500-word slip after three
+       sectors, in ``release_1_1``
+   * - E2
+     - A flush or geometry word dropped in the hunt is lost, so the open
+       unit never leaves, or later units keep the old geometry.
+     - high
+     - A ``sec_cfg`` word in the hunt is applied and ends the hunt. The 1.1
+       interface requires ``sec_cfg`` low on every data word.
+     - ``test=geometry`` (flush and geometry change in the hunt), in
+       ``release_1_1``
+   * - E3
+     - The ECO's sign-off would judge the ECO netlist against the 1.0 RTL,
+       and the bench has no room for new runs.
+     - high
+     - The patched copy has its own design description, and the cases of
+       the existing runs are written again from the patched model.
+     - rtl, equiv and bench checks of ``coronet_pua_eco1`` in
+       ``release_1_1``
+   * - E4
+     - New flops stitched on links with no delay fail hold at FF, and the
+       scan shift check would read the 1.0 chain file.
+     - high
+     - The stage repairs hold on every new link before and after the route,
+       and writes a chain file of its own.
+     - Hold at FF in both modes (+0.012 ns) and ``make checks-eco1``
+       (scan shift through the ECO's chains), in ``release_1_1``
+   * - E5
+     - The plan cleared the hunt on a core reset only, and did not say
+       whether ``sec_last`` on a configuration word ends it.
+     - medium
+     - A reset on either pin clears the hunt and the recorded index. A
+       configuration word ends the hunt whatever its ``sec_last``.
+     - ``test=reset`` (each reset alone in a hunt, a configuration word
+       with ``sec_last`` high), in ``release_1_1``
+   * - E6
+     - The stage hooked each new flop to the nearest leaf of ``clk_core``,
+       and the nearest leaves beside the ingress are behind the word and
+       configuration clock gates. On the word gate, ``hunt`` never clears,
+       because dropped and configuration words open no gate.
+     - high
+     - Only leaves that reach the clock port through buffers and inverters
+       alone are taken, and the stage stops on a gated one.
+     - ``eco1.tcl``'s check, and the proof of the ECO netlist against the
+       patched RTL (``make checks-eco1``), in ``release_1_1``
+   * - E7
+     - Two sectors in step, each with an extra ``sec_last`` at word 100,
+       the first with ``sec_last`` on word 1,023 and the second without,
+       start a hunt that drops the clean third sector.
+     - medium
+     - An index is kept for the next sector only when its sector also lacks
+       ``sec_last`` on word 1,023, so a hunt needs two sectors in a row that
+       both look slipped. The interface states what still starts a hunt.
+     - The case in ``test=geometry``, with the flag errors that must start
+       no hunt, in ``release_1_1``
+   * - E8
+     - The 1.0 reset run's out-of-step source is the 500-word slip, so its
+       1.0 expected results no longer hold, and nothing tests the hunt.
+     - medium
+     - The reset run's cases are written again from the patched model, and
+       the slip cases go into the geometry, backpressure and reset runs.
+     - ``test=geometry``, ``test=backpressure``, ``test=reset``, in
+       ``release_1_1``
+   * - E9
+     - The AO331 with the hunt term is wider than the AO32 it replaces and
+       needs padding, so it can't take the AO32's place.
+     - low
+     - The AO32 is removed and named in the frozen table's exceptions, and
+       the AO331 is a new cell in free sites. The ``advance`` path is timed
+       again.
+     - frozen check (0 cells moved) and the worst paths, in
+       ``release_1_1``
+   * - E10
+     - The frozen table dropped the clock tree, although the tool lets added
+       flops stand as exceptions, so a change to the built tree would pass.
+     - low
+     - The clock tree is kept, with the 13 new flops as exceptions.
+     - frozen check, in ``release_1_1``
+   * - E11
+     - The first patch built the skid count from the reachable counts 0 to
+       2 alone, so from a power-up count of 3 it differs from the RTL, and
+       the proof of the patched netlist found no pairing of the registers.
+     - medium
+     - The patch forms the count as a full two-bit add of push less pop, as
+       the RTL does.
+     - Proof of the ECO netlist against the patched RTL (``make
+       checks-eco1``), in ``release_1_1``

@@ -364,10 +364,13 @@ set slip_valid_n [net_of eco1_slip_valid_n]
 set slip_repeat_n [net_of eco1_slip_repeat_n]
 set slip_n [lmap bit {0 1 2 3 4 5 6 7 8 9} {net_of eco1_slip_word_n_$bit}]
 
+# Take skid_head through one buffer, because it starts the advance path and each load there costs slack
+add_cell BUFx2_ASAP7_75t_L u_eco1_head_buffer [list A $head_n Y eco1_head_n]
+
 # Form the head's last bit again, as the 1.0 gates share it with other logic
-add_cell INVx1_ASAP7_75t_L u_eco1_head_inv [list A $head_n Y eco1_head]
-add_cell AOI22x1_ASAP7_75t_L u_eco1_head_last [list A1 eco1_head A2 [lindex $last_n 1] B1 $head_n B2 [lindex $last_n 0] \
-    Y eco1_head_last]
+add_cell INVx1_ASAP7_75t_L u_eco1_head_inv [list A eco1_head_n Y eco1_head]
+add_cell AOI22x1_ASAP7_75t_L u_eco1_head_last [list A1 eco1_head A2 [lindex $last_n 1] B1 eco1_head_n \
+    B2 [lindex $last_n 0] Y eco1_head_last]
 
 # Hold off data words in the hunt, in the gate that forms ~head_word, so the advance path gains no level
 add_cell INVx1_ASAP7_75t_L u_eco1_hunt_inv [list A $hunt_n Y eco1_hunt]
@@ -396,7 +399,7 @@ add_cell XNOR2x1_ASAP7_75t_L u_eco1_count_1 [list A [lindex $count_n 1] B eco1_c
 add_cell AND2x2_ASAP7_75t_L u_eco1_count_0_next [list A $reset_low B eco1_count_0 Y eco1_count_0_next]
 add_cell AND2x2_ASAP7_75t_L u_eco1_count_1_next [list A $reset_low B eco1_count_1 Y eco1_count_1_next]
 add_cell NAND3x1_ASAP7_75t_L u_eco1_ready_next [list A $reset_low B eco1_count_1 C eco1_count_0_n Y eco1_ready_next]
-add_cell XNOR2x1_ASAP7_75t_L u_eco1_head_step [list A $head_n B eco1_pop Y eco1_head_step]
+add_cell XNOR2x1_ASAP7_75t_L u_eco1_head_step [list A eco1_head_n B eco1_pop Y eco1_head_step]
 add_cell AND2x2_ASAP7_75t_L u_eco1_head_next [list A $reset_low B eco1_head_step Y eco1_head_next]
 move_pin [lindex $count_flops 0] D [net_of eco1_count_0_next]
 move_pin [lindex $count_flops 1] D [net_of eco1_count_1_next]
@@ -532,12 +535,14 @@ place_start
 
 # Hook each new flop to the clock leaf and scan enable of the nearest flop on the free core clock. A net
 # behind a clock gate would hold hunt, which changes between beats, so only nets that reach the clk_core
-# port through buffers and inverters alone are taken.
+# port through buffers and inverters alone are taken. The leaf of skid_head is left alone, because a later
+# launch there costs the advance path its slack.
 set core_clock [[$block findBTerm clk_core] getNet]
 proc ungated {net} {
     lassign [trace_back $net] root inversions
     return [expr {$root eq $::core_clock && $inversions % 2 == 0}]
 }
+set head_clock [pin_net $head_flop CLK]
 proc nearest_flop {inst} {
     lassign [$inst getLocation] x y
     set best ""
@@ -545,7 +550,7 @@ proc nearest_flop {inst} {
     foreach other [$::block getInsts] {
         if {![string match SDF* [master_of $other]] || [lsearch -exact $::new_insts $other] >= 0} continue
         set clock [[$other findITerm CLK] getNet]
-        if {$clock eq "NULL" || ![ungated $clock]} continue
+        if {$clock eq "NULL" || $clock eq $::head_clock || ![ungated $clock]} continue
         lassign [$other getLocation] ox oy
         set distance [expr {abs($ox - $x) + abs($oy - $y)}]
         if {$distance < $best_distance} {

@@ -119,8 +119,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 74
-max = 146
+min = 75
+max = 147
 
 [[goal]]
 figure = "cells_removed"
