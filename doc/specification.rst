@@ -15,7 +15,11 @@ sequential write. The block is implemented flat, as one level named
 The ports, packets, token format, units, records and reset rules are given
 in the Coronet-PUA interface document. This document covers the
 architecture, clocks, floorplan and the sizes and margins that follow from
-them.
+them, as built in release 1.0. Release 1.1 adds the hunt for a packet start
+to the ingress as an ECO on the routed 1.0 layout, with four registers (13
+flops) and their logic. The document "Coronet-PUA ECO 1: resynchronization
+on sec_last" describes that change, and nothing else in this document moves
+with it.
 
 Rate
 ----

@@ -81,6 +81,78 @@ Known weaknesses
 * The tail run's same-hash case shows only a double fault in the sector
   separation logic, because any single fault is hidden by the ``c < p``
   test.
-* A source that breaks the restart rule after a reset stays out of step
-  until the next reset. Its records are suppressed, so no wrong record
-  leaves, but no record leaves at all.
+* In release 1.0, a source that breaks the restart rule after a reset
+  stays out of step until the next reset. Its records are suppressed, so
+  no wrong record leaves, but no record leaves at all. Release 1.1 closes
+  this for a source that still frames 1,024-word packets (see below).
+
+Release 1.1
+-----------
+
+Release 1.1 is tested on a patched copy of the sources (``make
+eco1-source``, into ``build/eco1/src``), with the patches of ``eco/``
+applied to the RTL, the model, the case generator and the testbench. The
+model frames the ``sec_`` port word by word, with the recorded index and
+the hunt of the interface's Resynchronization rule, and the cases are
+written again from it. The bench still has its twelve runs, and reads its
+cases from ``build/eco1/src/tests/cases``. To run it, use::
+
+    make eco1-source
+    signoff run signoff/coronet_pua_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/eco1
+
+Nine runs keep the 1.0 case files byte for byte (smoke, workload,
+incompressible, compressible, identical, tail, config, random_1 and
+random_2), so traffic in step, with the config run's malformed sectors and
+the random runs' flag errors, gives the 1.0 units and records. The slip
+cases went into three runs:
+
+============ ================================================================ ==========
+Run          Hunt cases                                                       Review rows
+============ ================================================================ ==========
+geometry     A 500-word slip in mid-traffic that loses three sectors, then     E1, E2, E5,
+             records flow again. A flush in the hunt, and a geometry change    E7
+             with ``sec_last`` high as the first word of a hunt. A one-word
+             hunt, and a hunt right after a hunt. Flag errors that must start
+             no hunt: a repeat after a sector with ``sec_last`` on word
+             1,023, a different index, a sector without an early
+             ``sec_last`` in between, and the case of row E7. A repeat
+             across a configuration word
+backpressure A slip with ``unit_ready`` letting one word out at a time, so     E1, E2
+             that the FIFO is full and the packer stalls, a flush in the hunt
+             that waits for the stall, and a hunt of 1,023 words
+reset        The 1.0 out-of-step source, which now recovers at its fourth      E5, E8
+             sector. ``rst_core_n`` alone and ``rst_unit_n`` alone during a
+             hunt, each followed by a sector that repeats the old index and
+             must not hunt. A configuration word with ``sec_last`` high that
+             ends a hunt. A source of 1,000-word packets, which stays out of
+             step until a reset
+============ ================================================================ ==========
+
+In every hunt the bench checks that each word offered from the third
+dropped word to the word that ends the hunt is taken at once. The first two
+are left out because word 1,023 may still wait for its beat with two words
+behind it in the skid buffer.
+
+On the patched RTL all twelve runs pass. Coverage reached 98.9% of lines
+and 96.4% of branches, with nothing of ``cp_ingress`` left uncovered. The
+mutant draw caught 26 of 30 over all modules and 18 of 20 in control logic,
+with the six survivors of release 1.0 in the table above. The figures are
+those of the ECO's sign-off in ``release_1_1``.
+
+Known weaknesses of release 1.1:
+
+* The mutant draw put only one mutant in the new logic (``drop`` stuck at 1
+  in ``pop``, caught by the smoke run). A second draw with another seed put
+  one in ``slip_word``, which the geometry run caught. No other mutant of
+  the hunt logic has been tried.
+* The bench can't see the packer stall, because it may not reach inside the
+  design. That the backpressure run's hunts meet a stalled packer rests on
+  a probe run while the case was written (2,232 of 2,242 hunt cycles) and
+  on the 400-word lead that fills the 128-word FIFO.
+* Hunts of one or two words get no check that every word is taken at once,
+  only the comparison of units and records.
+* A source whose packets are not 1,024 words long never repeats an index,
+  so it stays out of step until a reset, as in release 1.0.
+* A source in step that moves ``sec_last`` to the same early index in two
+  sectors in a row, both without ``sec_last`` on word 1,023, is taken for a
+  slipped source, and the sector after them is lost.
