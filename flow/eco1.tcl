@@ -292,21 +292,30 @@ if {!$feeds} {
 puts "eco1: ~head_word from [$head_word_gate getName] ([master_of $head_word_gate])"
 
 # Pick the reset nets nearest to a point, active high and active low
-proc nearest_reset {x y parity} {
+# Pick the object whose instance lies nearest to a point, from a list of object and instance pairs
+proc nearest {x y candidates} {
     set best ""
     set best_distance 1e18
-    foreach item $::reset_nets {
-        lassign $item net net_parity
-        if {$net_parity != $parity} continue
-        set inst [driver $net]
+    foreach {object inst} $candidates {
         lassign [$inst getLocation] ix iy
         set distance [expr {abs($ix - $x) + abs($iy - $y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $object
             set best_distance $distance
         }
     }
     return $best
+}
+
+proc nearest_reset {x y parity} {
+    set candidates {}
+    foreach item $::reset_nets {
+        lassign $item net net_parity
+        if {$net_parity == $parity} {
+            lappend candidates $net [driver $net]
+        }
+    }
+    return [nearest $x $y $candidates]
 }
 lassign [$head_flop getLocation] centre_x centre_y
 set reset_high [nearest_reset $centre_x $centre_y $active_parity]
@@ -543,25 +552,15 @@ proc ungated {net} {
     return [expr {$root eq $::core_clock && $inversions % 2 == 0}]
 }
 set head_clock [pin_net $head_flop CLK]
-proc nearest_flop {inst} {
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 1e18
-    foreach other [$::block getInsts] {
-        if {![string match SDF* [master_of $other]] || [lsearch -exact $::new_insts $other] >= 0} continue
-        set clock [[$other findITerm CLK] getNet]
-        if {$clock eq "NULL" || $clock eq $::head_clock || ![ungated $clock]} continue
-        lassign [$other getLocation] ox oy
-        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-        if {$distance < $best_distance} {
-            set best $other
-            set best_distance $distance
-        }
-    }
-    return $best
+set free_flops {}
+foreach other [$block getInsts] {
+    if {![string match SDF* [master_of $other]] || [lsearch -exact $new_insts $other] >= 0} continue
+    set clock [[$other findITerm CLK] getNet]
+    if {$clock eq "NULL" || $clock eq $head_clock || ![ungated $clock]} continue
+    lappend free_flops $other $other
 }
 foreach inst $eco_flops {
-    set neighbour [nearest_flop $inst]
+    set neighbour [nearest {*}[$inst getLocation] $free_flops]
     if {$neighbour eq ""} {
         fail "no core-clock flop near [$inst getName]"
     }
@@ -591,19 +590,13 @@ foreach inst $eco_flops {
     set eco_x [expr {$eco_x + $x / 13.0}]
     set eco_y [expr {$eco_y + $y / 13.0}]
 }
-set best_distance 1e18
+set links {}
 for {set chain 0} {$chain < $scan_chains - $scan_unit_chains} {incr chain} {
     for {set index 1} {$index < [llength $scan_chain($chain)]} {incr index} {
-        set inst [inst_named [lindex $scan_chain($chain) $index]]
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $eco_x) + abs($y - $eco_y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set link [list $chain $index]
-        }
+        lappend links [list $chain $index] [inst_named [lindex $scan_chain($chain) $index]]
     }
 }
-lassign $link link_chain link_index
+lassign [nearest $eco_x $eco_y $links] link_chain link_index
 set after [inst_named [lindex $scan_chain($link_chain) $link_index]]
 set before [inst_named [lindex $scan_chain($link_chain) [expr {$link_index - 1}]]]
 lassign [trace_back [pin_net $after SI]] link_root
@@ -616,16 +609,7 @@ set order {}
 set left $eco_flops
 lassign [$before getLocation] x y
 while {[llength $left]} {
-    set best ""
-    set best_distance 1e18
-    foreach inst $left {
-        lassign [$inst getLocation] ix iy
-        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
+    set best [nearest $x $y [concat {*}[lmap inst $left {list $inst $inst}]]]
     lappend order $best
     set left [lsearch -all -inline -not -exact $left $best]
     lassign [$best getLocation] x y
