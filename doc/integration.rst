@@ -5,8 +5,9 @@ You place four copies of ``coronet_pua`` in the controller, one for each
 group of flash channels. Each copy is a hard block of 324.972 x 66.960 um
 that sits in a strip between the FTL map engine on its north side and the
 DRAM controller on its south side. This document lists what you need to
-place, connect and time a copy, and it describes the views of release 1.0.
-The port functions are in the Coronet-PUA interface document.
+place, connect and time a copy. It describes the views of release 1.0, and
+the section Release 1.1 at the end gives what changes with the ECO of
+release 1.1. The port functions are in the Coronet-PUA interface document.
 
 Views
 -----
@@ -194,3 +195,50 @@ Known limits of the views
 * The DRC deck of sign-off checked sampled windows of the layout, not the
   whole die.
 * The views have been read back and timed alone, not used at a chip level.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO, the hunt for a packet
+start after the ``sec_`` source has slipped (see the interface document,
+Resynchronization). The outline, pins, pin order, supply straps, reserved
+tracks and every 1.0 cell's place are unchanged. The ECO added 80 cells
+and removed 10 in the ingress, at the west end (``eco1_stage``).
+
+Take the views of release 1.1 from ``build/flow/release_1_1/views``, which
+``make views-eco1`` writes from the ECO's layout, with their own manifest.
+The 1.0 views in ``build/flow/views`` stay buildable and describe release
+1.0 alone. The two abstracts differ only in the routing inside the block.
+
+What the chip must do differently:
+
+* The source must hold ``sec_cfg`` low on every word of a data packet. Release
+  1.0 ignored ``sec_cfg`` inside a packet, and 1.1 still does while it
+  counts a sector in step, but in the hunt a word with ``sec_cfg`` high is
+  taken as a configuration word.
+* A source that slips now loses the sectors up to the end of the hunt,
+  about three, and its records then flow again. Nothing changes for a
+  source that keeps in step.
+
+Port timing moved by a few ps where the ECO loaded the ingress flops and
+their clock leaf. Sign-off slack of the port groups that moved by more
+than 1.2 ps, from the correlation of each release's views with its
+sign-off run (``views_release`` and ``release_1_1``):
+
+============== ===================== ====== ============ ============
+Group          Figure                Corner Release 1.0  Release 1.1
+============== ===================== ====== ============ ============
+``sec_`` in    setup                 SS     175.1 ps     252.7 ps
+``sec_`` in    hold                  SS     41.2 ps      35.9 ps
+``sec_`` in    hold                  FF     15.8 ps      14.0 ps
+``sec_ready``  clock to output, min  SS     81.1 ps      100.8 ps
+``sec_ready``  clock to output, min  FF     36.9 ps      47.3 ps
+============== ===================== ====== ============ ============
+
+Every other port group, the reset bounds and the mean clock arrivals stay
+within 1.2 ps of release 1.0, so the budgets, arrivals and conditions of the
+sections above hold for release 1.1 as written. The block's worst hold at
+FF is again 12 ps, on a path that the ECO did not touch. The 1.1 timing
+models were correlated with the ECO's sign-off run as for release 1.0, and
+every port group agrees within 10 ps, apart from the reset pins' recovery
+for the reason given above.

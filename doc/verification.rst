@@ -144,7 +144,11 @@ Known weaknesses of release 1.1:
 * The mutant draw put only one mutant in the new logic (``drop`` stuck at 1
   in ``pop``, caught by the smoke run). A second draw with another seed put
   one in ``slip_word``, which the geometry run caught. No other mutant of
-  the hunt logic has been tried.
+  the hunt logic has been tried on the RTL. Eight wrong versions of the
+  rule, tried in a scratch copy of the model (the old rule, a
+  configuration word that clears the index, a hunt that ignores word 1,023
+  and others), each made the case generator's own checks of the hunts and
+  records stop. That checks the model and the cases, not the RTL.
 * The bench can't see the packer stall, because it may not reach inside the
   design. That the backpressure run's hunts meet a stalled packer rests on
   a probe run while the case was written (2,232 of 2,242 hunt cycles) and

@@ -44,6 +44,7 @@ Run                      Cells        Stage     clk_core WNS   clk_unit WNS   TN
 `release_1_0`_           28,894       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,209 um2
 `eco1_stage`_            28,964       ECO 1     +0.122 ns      +0.640 ns      0         +0.013 ns   0         0       11,221 um2
 `eco1_stage`_            28,964       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,221 um2
+`release_1_1`_           28,964       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,221 um2
 =======================  ===========  ========  =============  =============  ========  ==========  ========  ======  ===========
 
 The two ``eco1_stage`` rows are the ECO stage on the routed 1.0 database and its sign-off run
@@ -78,3 +79,4 @@ final hold margin.
 .. _views_release: views_release.rst
 .. _release_1_0: release_1_0.rst
 .. _eco1_stage: eco1_stage.rst
+.. _release_1_1: release_1_1.rst
