@@ -101,6 +101,9 @@ Edits:
   their 1.0 next-state gates, which then drive nothing, are removed.
 * The head's ``last`` bit is formed again from the two skid entries, and the
   new registers' next-state logic is added, as in the RTL above.
+* The patch reads ``skid_head`` through one buffer of its own, because
+  ``skid_head`` starts the ``advance`` path and every load there costs it
+  slack.
 * The 13 new flops are LVT scan flops (``SDFHx1``), named as synthesis names
   the patched RTL's registers.
 
@@ -115,7 +118,8 @@ Stage steps
    flop on a free leaf of ``clk_core``: a net of the tree that reaches the
    clock port through buffers and inverters alone, with no clock gate above
    it. ``hunt`` changes on words that open no gate, so a gated leaf would
-   hold it. The stage stops if the net found is gated.
+   hold it. The stage stops if the net found is gated. The leaf of
+   ``skid_head`` is left alone, so that its launch comes no later.
 4. Stitch the new flops, in order of position, into the nearest link of a
    ``clk_core`` chain, and write the ECO's own chain file.
 5. Lock every cell of the start database, take off the fillers in a box
@@ -123,9 +127,10 @@ Stage steps
    with the padding rule. No start cell can move, and the stage stops if
    one did.
 6. Repair slew and capacitance on the new nets, and hold on every new link,
-   scan links included, to a margin of 12 ps, the 1.0 layout's worst hold
-   in this flow. Ends that meet the margin get nothing, so no 1.0 path is
-   padded.
+   scan links included, to a margin of 12 ps, just under the 1.0 layout's
+   worst hold in this flow (13 ps). Ends that meet the margin get nothing,
+   so a 1.0 path is padded only where the new sinks moved its clock and
+   took it under the margin.
 7. Put back every removed filler whose sites are still free, under its own
    name, and fill the other gaps.
 8. Destroy the wires of every net whose pins changed, and route those nets

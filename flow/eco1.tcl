@@ -763,8 +763,8 @@ repair_timing -setup -skip_cell_moves
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 
-# Aim the new links at the 1.0 layout's worst hold (about 13 ps at FF in this flow), so that the wires to
-# come leave them positive; ends that meet the margin get nothing, so no 1.0 path is padded
+# Aim the new links just under the 1.0 layout's worst hold (about 13 ps at FF in this flow), so that the
+# wires to come leave them positive; ends that meet the margin get nothing
 set eco1_hold_margin 12
 repair_timing -hold -hold_margin $eco1_hold_margin -hold_missed_only -skip_cell_moves
 legalize
