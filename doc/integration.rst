@@ -208,7 +208,9 @@ and removed 10 in the ingress, at the west end (``eco1_stage``).
 Take the views of release 1.1 from ``build/flow/release_1_1/views``, which
 ``make views-eco1`` writes from the ECO's layout, with their own manifest.
 The 1.0 views in ``build/flow/views`` stay buildable and describe release
-1.0 alone. The two abstracts differ only in the routing inside the block.
+1.0 alone. The abstract and the constraints of both modes of release 1.1
+are the same files as those of release 1.0, byte for byte, while the GDS,
+netlist, parasitics and timing models differ.
 
 What the chip must do differently:
 
