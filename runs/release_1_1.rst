@@ -70,5 +70,10 @@ Mutants caught                     26 of 30, 18 of  26 of 30, 18 of
 The synthesized count of release 1.1 is that of the patched copy. The
 layout keeps the 1.0 netlist with the ECO's patch.
 
+CI (``.ci/run``) passed on commit ``cd87156``, which adds only documents and
+this record to ``02a0f53``, in a fresh clone with an empty home folder, in
+9 minutes 34 seconds. It ran the ECO copy's model round trip and its bench,
+coverage and mutants (26 of 30 and 18 of 20 caught) beside the 1.0 checks.
+
 Not run: flat timing at a chip level, and any use of the views at a chip
 level, as for release 1.0.
