@@ -14,6 +14,9 @@ E1 to E11 cover ECO 1, the hunt for a packet start of release 1.1: E1 to
 E5 from the review of its plan, E6 to E10 from a review of the ECO's own
 design (the RTL change, the stage's steps and the frozen table) before the
 patch was written, and E11 from the first proof of the patched netlist.
+Rows E12 to E14 are gaps in the ECO's test cases, found by the first run of
+the hunt mutants (``make check-hunt-mutants``) on release 1.1. The RTL was
+right in each, and only the cases changed.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +340,34 @@ patch was written, and E11 from the first proof of the patched netlist.
        the RTL does.
      - Proof of the ECO netlist against the patched RTL (``make
        checks-eco1``), in ``release_1_1``
+   * - E12
+     - No case held a first early ``sec_last`` at the head of the skid
+       buffer while the packer stalled. An ingress that records the index
+       in every stalled cycle compares the index with itself, so two flag
+       errors at different indexes start a hunt and the next clean sector
+       is lost, and every run passed.
+     - medium
+     - The backpressure run gets two flag errors at indexes 730 and 731 with
+       ``unit_ready`` held as for a hunt, so that the second early
+       ``sec_last`` waits for the stalled packer. The stall check requires
+       that wait.
+     - ``test=backpressure``, ``make check-hunt-stall`` (16 cycles) and
+       ``make check-hunt-mutants``, in ``eco1_hunt_checks``
+   * - E13
+     - A repeat with ``sec_last`` on word 1,023 leaves ``slip_repeat`` set.
+       No case followed it with a sector without any ``sec_last``, so a hunt
+       entered without an early ``sec_last`` in the sector went unseen.
+     - low
+     - The geometry run gets that sequence, followed by two clean sectors
+       that must have records.
+     - ``test=geometry`` and ``make check-hunt-mutants``, in
+       ``eco1_hunt_checks``
+   * - E14
+     - A reset sets the recorded index to word 0. Every sector after a
+       reset in the cases had its first early ``sec_last`` elsewhere, so a
+       reset that missed the record's validity went unseen.
+     - low
+     - The reset run gets a segment after a reset with a valid index whose
+       first sector has ``sec_last`` on word 0 alone.
+     - ``test=reset`` and ``make check-hunt-mutants``, in
+       ``eco1_hunt_checks``

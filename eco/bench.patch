@@ -16,7 +16,7 @@
  
    // ports
    logic clk_core = 1'b0;
-@@ -113,6 +115,14 @@
+@@ -113,6 +115,15 @@
    int seg_units_at_cut [MAX_SEGMENTS];
    bit seg_scan [MAX_SEGMENTS];
  
@@ -26,12 +26,13 @@
 +  longint hunt_first [MAX_HUNTS];
 +  longint hunt_last [MAX_HUNTS];
 +  bit hunt_trickle [MAX_HUNTS];
++  bit hunt_span_only [MAX_HUNTS];
 +  longint hunt_trickle_from [MAX_HUNTS];
 +
    // run state
    real core_period = 1.111;
    real last_core_rise = 0.0;
-@@ -208,10 +218,11 @@
+@@ -208,10 +219,11 @@
      return row[32 * (word % 4) +: 32];
    endfunction
  
@@ -44,7 +45,7 @@
    endfunction
  
    // first word sent of a packet, above 0 where the source ignored a reset
-@@ -226,10 +237,10 @@
+@@ -226,10 +238,10 @@
      logic [127:0] line;
      if ($value$plusargs("seed=%d", seed)) begin
        if (!$value$plusargs("test=%s", test_name)) test_name = "random";
@@ -57,7 +58,7 @@
      end
      core_random = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
      unit_random = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
-@@ -254,6 +265,20 @@
+@@ -254,6 +266,26 @@
      expect_backpressure = line[81];
      watchdog_cycles = longint'(line[127:96]);
      if (segment_count < 1 || segment_count > MAX_SEGMENTS) fail($sformatf("bad segment count %0d", segment_count));
@@ -70,15 +71,21 @@
 +      hunt_last[hunt] = longint'(line[63:32]);
 +      hunt_segment[hunt] = int'(line[79:64]);
 +      hunt_trickle[hunt] = line[80];
++      hunt_span_only[hunt] = line[81];
 +      hunt_trickle_from[hunt] = longint'(line[127:96]);
-+      $display("hunt %0d: segment %0d, words %0d to %0d taken without a stall", hunt, hunt_segment[hunt],
-+               hunt_first[hunt], hunt_last[hunt]);
-+      if (hunt_trickle[hunt]) $display("hunt %0d: unit_ready trickle from word %0d", hunt, hunt_trickle_from[hunt]);
++      if (hunt_span_only[hunt]) begin
++        $display("trickle %0d: segment %0d, unit_ready trickle from word %0d to %0d, no hunt", hunt,
++                 hunt_segment[hunt], hunt_trickle_from[hunt], hunt_last[hunt]);
++      end else begin
++        $display("hunt %0d: segment %0d, words %0d to %0d taken without a stall", hunt, hunt_segment[hunt],
++                 hunt_first[hunt], hunt_last[hunt]);
++        if (hunt_trickle[hunt]) $display("hunt %0d: unit_ready trickle from word %0d", hunt, hunt_trickle_from[hunt]);
++      end
 +    end
  
      for (int segment = 0; segment < segment_count; segment++) begin
        line = segment_line(segment, 0);
-@@ -303,6 +328,24 @@
+@@ -303,6 +335,30 @@
    longint figure_sectors = 0;
    real figure_start_ns = 0.0;
    real figure_end_ns = 0.0;
@@ -93,6 +100,12 @@
 +    return -1;
 +  endfunction
 +
++  function automatic int hunts_checked();
++    int count = 0;
++    for (int hunt = 0; hunt < hunt_count; hunt++) count += hunt_span_only[hunt] ? 0 : 1;
++    return count;
++  endfunction
++
 +  function automatic bit trickle_at(longint word);
 +    for (int hunt = 0; hunt < hunt_count; hunt++) begin
 +      if (hunt_segment[hunt] == drive_segment && hunt_trickle[hunt] && word >= hunt_trickle_from[hunt]
@@ -103,7 +116,7 @@
  
    task automatic present_word();
      logic [127:0] packet;
-@@ -314,12 +357,12 @@
+@@ -314,12 +370,12 @@
      if (packet[40]) begin
        sec_data <= packet[95:64];
        sec_cfg <= 1'b1;
@@ -119,7 +132,7 @@
        else sec_last <= packet[43] && (drive_word == int'(packet[105:96]));
        if (drive_word == 0) sec_lba <= packet[39:0];
        else sec_lba <= {noise[15:8], noise ^ 32'h5A5A_A5A5};
-@@ -367,6 +410,12 @@
+@@ -367,6 +423,12 @@
          packet = packet_line(drive_packet);
          holding = sec_valid && !sec_ready;
  
@@ -132,7 +145,7 @@
          // count the word taken at this edge
          if (sec_valid && sec_ready) begin
            if (in_reset()) fail("sector word accepted while a reset is asserted");
-@@ -383,6 +432,14 @@
+@@ -383,6 +445,14 @@
                figure_sectors++;
              end
            end
@@ -147,7 +160,7 @@
            drive_word++;
            if (drive_word == packet_words(drive_packet)) begin
              if (!packet[40]) begin
-@@ -420,6 +477,18 @@
+@@ -420,6 +490,18 @@
        end else begin
          present_idle();
        end
@@ -166,7 +179,7 @@
      end
    end
  
-@@ -488,6 +557,8 @@
+@@ -488,6 +570,8 @@
        unit_random = shuffle(unit_random);
        if (unit_stall) begin
          unit_ready <= 1'b0;
@@ -175,11 +188,13 @@
        end else if (ready_mode == READY_RANDOM) begin
          unit_ready <= unit_random[1:0] != 2'b00;
        end else if (ready_mode == READY_LONG_STALLS) begin
-@@ -821,6 +892,7 @@
+@@ -821,6 +905,9 @@
      // summary
      $display("run %s: %0d sectors taken, %0d unit words, %0d records, %0d core cycles", test_name,
               sectors_accepted, total_unit_words, total_records, core_cycle);
-+    if (hunt_count > 0) $display("%0d words taken in the checked spans of %0d hunts", hunt_words, hunt_count);
++    if (hunts_checked() > 0) begin
++      $display("%0d words taken in the checked spans of %0d hunts", hunt_words, hunts_checked());
++    end
      if (expect_backpressure) begin
        $display("longest sec_ready stall with a word offered: %0d cycles", longest_stall);
        if (longest_stall < 64) fail($sformatf("sec_ready never held off the source (longest stall %0d)", longest_stall));

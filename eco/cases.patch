@@ -10,7 +10,7 @@
  
  # sector contents
  
-@@ -189,36 +192,83 @@
+@@ -189,36 +192,90 @@
          self.packets = []
          self.block = model.Block(WAYS)
          self.record_ends = []
@@ -25,6 +25,7 @@
 +        self.stray = False
 +        self.hunts = []
 +        self.trickle = 0
++        self.spans = []
 +
 +    def config(self, word, gap=0, last=None):
 +        """Configuration packet. Its sec_last is random in the testbench unless given."""
@@ -95,9 +96,13 @@
 +        self.words += 1
 +        return kind
 +
++    def hold_unit_ready(self, first, last):
++        """Trickle unit_ready from word first to word last outside a hunt, so that the packer stalls there."""
++        self.spans.append((first, last))
++
 +    def hunt_lines(self):
 +        """Hunt table lines. The check starts at the third word dropped, as word 1,023 may still wait for its
-+        beat with two words taken behind it."""
++        beat with two words taken behind it. A trickle outside a hunt has an empty check span."""
 +        lines = []
 +        for first, end, trickle in self.hunts:
 +            end = self.words - 1 if end is None else end
@@ -105,10 +110,12 @@
 +            if trickle is not None:
 +                line |= 1 << 80 | trickle << 96
 +            lines.append(line)
++        for first, last in self.spans:
++            lines.append((last + 1) | last << 32 | 1 << 80 | 1 << 81 | first << 96)
 +        return lines
 +
 +    def trickle_words(self):
-+        words = 0
++        words = sum(last + 1 - first for first, last in self.spans)
 +        for _, end, trickle in self.hunts:
 +            if trickle is not None:
 +                words += (self.words if end is None else end) - trickle
@@ -120,7 +127,7 @@
  
      def unit_word_index(self, unit, word=0):
          """Index on the unit port (abort marker included) of a word of a whole unit."""
-@@ -277,7 +327,8 @@
+@@ -277,7 +334,8 @@
  def packet_line(packet, data_index):
      gap = packet['gap'] & 0xFFFF
      if packet['config']:
@@ -130,7 +137,7 @@
      early = packet['early_last']
      line = packet['lba'] & (1 << 40) - 1
      line |= packet['bubbles'] << 41
-@@ -286,6 +337,7 @@
+@@ -286,6 +344,7 @@
      line |= packet['cfg_noise'] << 44
      line |= gap << 48
      line |= data_index << 64
@@ -138,7 +145,7 @@
      line |= (early or 0) << 96
      line |= packet['start'] << 112
      return line
-@@ -295,19 +347,23 @@
+@@ -295,19 +354,23 @@
  #   line 0     segment count, then the first line of the packet, unit and record tables
  #   line 1     first sector data line, sector count, ready pattern, bubble rate, flags, watchdog cycles
  #   line 2     line count and format magic
@@ -165,7 +172,7 @@
          first_packet = len(packets)
          for packet in segment.packets:
              index = 0
-@@ -326,11 +382,14 @@
+@@ -326,11 +389,14 @@
                               | segment.min_discards << 112)
          segment_lines.append(segment.records_needed | segment.units_at_cut << 32 | segment.scan << 48
                               | segment.max_discards << 64)
@@ -181,7 +188,7 @@
      total = data_base + 256 * len(sectors)
      if total > IMAGE_LINES:
          raise SystemExit('%s: image of %d lines does not fit' % (case.name, total))
-@@ -340,15 +399,16 @@
+@@ -340,15 +406,16 @@
      watchdog = 3 * (1100 * sector_count + 3 * unit_words) + 40000
      if case.ready == READY_LONG_STALLS:
          watchdog *= 3
@@ -200,7 +207,7 @@
      for data in sectors:
          for row in range(256):
              lines.append(int.from_bytes(data[16 * row:16 * row + 16], 'little'))
-@@ -360,13 +420,47 @@
+@@ -360,13 +427,47 @@
      for segment in case.segments:
          segment.check_round_trip()
      lines, sector_count, unit_words, record_count = build_image(case)
@@ -250,7 +257,7 @@
  
  
  # cases
-@@ -571,6 +665,99 @@
+@@ -571,6 +672,109 @@
      segment.sector(text_sector(rng), rng.getrandbits(40))
      segment.config(config_word(size=1, count=1))
      segment.sector(runs_sector(rng), rng.getrandbits(40))
@@ -347,10 +354,20 @@
 +    segment.sector(text_sector(rng), rng.getrandbits(40))
 +    expect_hunts(segment, hunts + 2, 'geometry: repeat across a configuration word')
 +    expect_records(segment, records + 16, 'geometry: repeat across a configuration word')
++
++    # A repeat with sec_last on word 1,023 starts no hunt and clears the index. The sector after it has no
++    # sec_last at all, so it starts none either, and the two clean sectors behind it get records.
++    segment.sector(text_sector(rng), rng.getrandbits(40), early_last=611, missing_last=1)
++    segment.sector(text_sector(rng), rng.getrandbits(40), early_last=611)
++    segment.sector(text_sector(rng), rng.getrandbits(40), missing_last=1)
++    segment.sector(text_sector(rng), rng.getrandbits(40))
++    segment.sector(text_sector(rng), rng.getrandbits(40))
++    expect_hunts(segment, hunts + 2, 'geometry: sector without sec_last after a repeat')
++    expect_records(segment, records + 18, 'geometry: sector without sec_last after a repeat')
      segment.config(config_word(size=1, count=1, flush=1))
      return case
  
-@@ -583,6 +770,28 @@
+@@ -583,6 +787,41 @@
          data = random_sector(rng) if index % 2 == 0 else text_sector(rng)
          segment.sector(data, rng.getrandbits(40))
      segment.sector(zero_sector(), rng.getrandbits(40))
@@ -376,10 +393,23 @@
 +    segment.sector(random_sector(rng), rng.getrandbits(40))
 +    segment.sector(zero_sector(), rng.getrandbits(40))
 +    expect_records(segment, records + 6, 'backpressure: hunt of 1,023 words')
++
++    # Two flag errors at different indexes, with unit_ready held low from 400 words ahead of the second
++    # sector to its end. The packer then stalls at about every eleventh word, and the second sector's early
++    # sec_last on word 731 is one that waits, as the hunt probe counts. No hunt starts.
++    hunts = len(segment.hunts)
++    start = segment.words
++    segment.sector(random_sector(rng), rng.getrandbits(40), early_last=730, missing_last=1)
++    segment.sector(random_sector(rng), rng.getrandbits(40), early_last=731, missing_last=1)
++    segment.hold_unit_ready(start + model.SECTOR_WORDS - 400, start + 2 * model.SECTOR_WORDS - 1)
++    segment.sector(random_sector(rng), rng.getrandbits(40))
++    segment.sector(text_sector(rng), rng.getrandbits(40))
++    expect_hunts(segment, hunts, 'backpressure: flag errors behind a stalled packer')
++    expect_records(segment, records + 8, 'backpressure: flag errors behind a stalled packer')
      segment.config(config_word(size=1, count=1, flush=1))
      return case
  
-@@ -676,11 +885,46 @@
+@@ -676,11 +915,56 @@
      segment.sector(random_sector(rng), rng.getrandbits(40))
      segment.sector(source[0], rng.getrandbits(40))
  
@@ -427,6 +457,16 @@
 +
 +    # cut in the fourth of its sectors, which the model completes, as the testbench checks a prefix
 +    segment.param = start + 3 * model.SECTOR_WORDS + 800
++
++    # The third sector of 1,000-word packets left index 951 recorded when rst_core_n asserted. The reset
++    # clears the index to word 0 and its validity, so a first sector with sec_last on word 0 alone starts no
++    # hunt. Then rst_unit_n asserts after the records of the next two sectors.
++    segment = case.segment(cut=CUT_AFTER_RECORD, pin=PIN_UNIT, param=1, hold=4)
++    segment.sector(text_sector(rng), rng.getrandbits(40), early_last=0, missing_last=1)
++    for _ in range(3):
++        segment.sector(text_sector(rng), rng.getrandbits(40))
++    expect_hunts(segment, 0, 'reset: sec_last on word 0 after rst_core_n')
++    expect_records(segment, 3, 'reset: sec_last on word 0 after rst_core_n')
  
      # traffic after the last reset, checked in full
      segment = case.segment()
