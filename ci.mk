@@ -25,7 +25,8 @@ ci-function:
 ci-early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/ci/place/global.def --out $(CI_OUT)/early
 
-# ECO 1: the patched copy's model round trip, and its bench, coverage and mutants
+# ECO 1: the patched copy's model round trip, its bench, coverage and mutants, and the hunt checks
 ci-eco1: eco1-source
 	cd $(ECO1_SOURCE) && python3 model/coronet_model.py --sectors 24
 	$(SIGNOFF) run signoff/coronet_pua_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/eco1
+	$(MAKE) --no-print-directory check-hunt-stall check-hunt-mutants CHECKS=$(CI_OUT)/hunt

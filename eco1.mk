@@ -90,14 +90,51 @@ ECO1_CHECK_VARS := CHECKS=build/checks/eco1 PLACED_DEF=$(BUILD)/eco1/coronet_pua
     FINAL_NETLIST=$(BUILD)/eco1/coronet_pua.v SCAN_CHAINS=$(BUILD)/eco1/scan_chains.tcl RTL_FILE_LIST=$(ECO1_FILES) \
     EQUIVALENCE_STAGES=$(ECO1_EQUIVALENCE_STAGES) VIEWS_DIR=$(ECO1_VIEWS) SIGNOFF_DIR=build/signoff/coronet_pua_eco1
 ECO1_CHECKS := check-layout-rules check-utilization check-clock-tree check-slvt check-scan-shift check-reset-x \
-    check-equivalence-final check-abstract views-correlation
+    check-equivalence-final check-abstract views-correlation check-hunt-stall check-hunt-mutants
 checks-eco1: $(ECO1_FILES) $(ECO1)/synth/coronet_pua.v
 	$(MAKE) --no-print-directory $(ECO1_CHECKS) $(ECO1_CHECK_VARS)
 
 # Each own check that reads the ECO's layout, netlists or views, on its planted fault
 ECO1_BAD_CHECKS := check-layout-rules-bad check-utilization-bad check-slvt-bad check-scan-shift-bad \
-    check-equivalence-final-bad check-abstract-bad views-correlation-bad
+    check-equivalence-final-bad check-abstract-bad views-correlation-bad check-hunt-stall-bad check-hunt-mutants-bad
 checks-bad-eco1: $(ECO1_FILES) $(ECO1)/synth/coronet_pua.v
 	$(MAKE) --no-print-directory checks-bad $(ECO1_CHECK_VARS) BAD_CHECKS="$(ECO1_BAD_CHECKS)"
 
-.PHONY: views-eco1 routed-picture-eco1 checks-eco1 checks-bad-eco1
+# The hunt inside the block, which the bench can't see at the ports: only the slip runs hunt, the backpressure
+# run's three hunts each meet a stalled packer in half their cycles or more, a first early sec_last waits there
+# for the stalled packer, and every mutant of eco/hunt_mutants.toml fails a bench run
+HUNT_CHECK_ARGS = --command "$(BENCH_SIMULATE)" --design eco/design.json --source $(ECO1_SOURCE) \
+    --probe scripts/hunt_probe.sv --jobs $(BENCH_JOBS)
+check-hunt-stall: $(ECO1_SOURCE)/done.sha256
+	mkdir -p $(CHECKS)
+	python3 scripts/hunt_mutants.py stall $(HUNT_CHECK_ARGS) --out $(CHECKS)/hunt_stall --stalled-run backpressure \
+	    --min-hunts 3 --min-early-wait 2 --hunt-runs geometry,backpressure,reset | tee $(CHECKS)/hunt_stall.txt
+
+HUNT_PROOFS = --prove reset="$(MUTANT_PROOF_RESET)" --prove induction="python3 scripts/mutant_proof.py"
+check-hunt-mutants: $(ECO1_SOURCE)/done.sha256
+	mkdir -p $(CHECKS)
+	python3 scripts/hunt_mutants.py mutants $(HUNT_CHECK_ARGS) $(HUNT_PROOFS) --out $(CHECKS)/hunt_mutants \
+	    --mutants eco/hunt_mutants.toml | tee $(CHECKS)/hunt_mutants.txt
+
+# Expected to fail: the geometry run, whose hunts meet no stalled packer
+check-hunt-stall-bad: $(ECO1_SOURCE)/done.sha256
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/hunt_mutants.py stall $(HUNT_CHECK_ARGS) --out $(CHECKS)/bad/hunt_stall --stalled-run geometry \
+	    --min-hunts 3 --min-early-wait 2 --hunt-runs geometry,backpressure --runs geometry,backpressure \
+	    | tee $(CHECKS)/bad/hunt_stall.txt
+
+# Expected to fail on the smoke run alone: a mutant that changes nothing, which no run can kill, and a missed
+# reset of the hunt, which the smoke run can't see and whose claimed proof must be refused
+check-hunt-mutants-bad: $(ECO1_SOURCE)/done.sha256
+	mkdir -p $(CHECKS)/bad
+	printf '%s\n' '[[mutant]]' 'name = "unchanged"' 'file = "rtl/cp_ingress.sv"' \
+	    'find = "assign pop  = data_beat | config_take | drop;"' \
+	    'replace = "assign pop  = data_beat | config_take | drop;"' 'breaks = "nothing"' \
+	    '[[mutant]]' 'name = "reset_keeps_hunt"' 'file = "rtl/cp_ingress.sv"' 'find = "hunt <= 1'"'"'b0;"' \
+	    'replace = "hunt <= (hunt === 1'"'"'b1);"' 'breaks = "a reset leaves the hunt on"' 'proof = "reset"' \
+	    'why = "planted: not equivalent"' > $(CHECKS)/bad/mutants.toml
+	python3 scripts/hunt_mutants.py mutants $(HUNT_CHECK_ARGS) $(HUNT_PROOFS) --out $(CHECKS)/bad/hunt_mutants \
+	    --mutants $(CHECKS)/bad/mutants.toml --runs smoke | tee $(CHECKS)/bad/hunt_mutants.txt
+
+.PHONY: views-eco1 routed-picture-eco1 checks-eco1 checks-bad-eco1 check-hunt-stall check-hunt-mutants \
+    check-hunt-stall-bad check-hunt-mutants-bad

@@ -110,22 +110,28 @@ cases went into three runs:
 Run          Hunt cases                                                       Review rows
 ============ ================================================================ ==========
 geometry     A 500-word slip in mid-traffic that loses three sectors, then     E1, E2, E5,
-             records flow again. A flush in the hunt, and a geometry change    E7
+             records flow again. A flush in the hunt, and a geometry change    E7, E13
              with ``sec_last`` high as the first word of a hunt. A one-word
              hunt, and a hunt right after a hunt. Flag errors that must start
              no hunt: a repeat after a sector with ``sec_last`` on word
              1,023, a different index, a sector without an early
              ``sec_last`` in between, and the case of row E7. A repeat
-             across a configuration word
-backpressure A slip with ``unit_ready`` letting one word out at a time, so     E1, E2
+             across a configuration word. A repeat with ``sec_last`` on word
+             1,023 followed by a sector without any ``sec_last``
+backpressure A slip with ``unit_ready`` letting one word out at a time, so     E1, E2, E12
              that the FIFO is full and the packer stalls, a flush in the hunt
-             that waits for the stall, and a hunt of 1,023 words
-reset        The 1.0 out-of-step source, which now recovers at its fourth      E5, E8
+             that waits for the stall, and a hunt of 1,023 words. Two flag
+             errors at indexes 730 and 731 with ``unit_ready`` held the same
+             way, so that the second early ``sec_last`` waits for the stalled
+             packer, and no hunt starts
+reset        The 1.0 out-of-step source, which now recovers at its fourth      E5, E8, E14
              sector. ``rst_core_n`` alone and ``rst_unit_n`` alone during a
              hunt, each followed by a sector that repeats the old index and
              must not hunt. A configuration word with ``sec_last`` high that
              ends a hunt. A source of 1,000-word packets, which stays out of
-             step until a reset
+             step until a reset. After that reset, a first sector with
+             ``sec_last`` on word 0 alone, the reset value of the recorded
+             index, which must not hunt
 ============ ================================================================ ==========
 
 In every hunt the bench checks that each word offered from the third
@@ -133,26 +139,77 @@ dropped word to the word that ends the hunt is taken at once. The first two
 are left out because word 1,023 may still wait for its beat with two words
 behind it in the skid buffer.
 
-On the patched RTL all twelve runs pass. Coverage reached 98.9% of lines
-and 96.4% of branches, with nothing of ``cp_ingress`` left uncovered. The
-mutant draw caught 26 of 30 over all modules and 18 of 20 in control logic,
-with the six survivors of release 1.0 in the table above. The figures are
-those of the ECO's sign-off in ``release_1_1``.
+The case generator's own checks stop it where a case does not give the
+hunts and records that the rule gives. On the patched RTL all twelve runs
+pass. Coverage reached 98.9% of lines and 96.4% of branches, with nothing of
+``cp_ingress`` left uncovered. The sign-off mutant draw caught 26 of 30 over
+all modules and 18 of 20 in control logic, with the six survivors of
+release 1.0 in the table above. The figures are those of the ECO's sign-off
+in ``release_1_1``, and the three cases of rows E12 to E14, added after it,
+left them unchanged in the function checks of the ECO configuration (run
+``eco1_hunt_checks``).
+
+Hunt checks
+-----------
+
+The bench sees the block at its ports only, and the sign-off draw put a
+single mutant into the new logic. Two own checks therefore look inside the
+hunt. Both run the patched bench in the simulator with a probe module
+(``scripts/hunt_probe.sv``) as a second top, which reads ``hunt``,
+``pack_stall`` and the head word of the ingress and prints what it saw.
+To run them, use::
+
+    make eco1-source
+    make check-hunt-stall check-hunt-mutants
+
+``check-hunt-stall`` fails unless the nine runs without a slip enter no
+hunt, the backpressure run has at least three hunts with the packer
+stalled in at least half the cycles of each, and a first early ``sec_last``
+waits there at least two cycles in a row for the stalled packer. In
+``eco1_hunt_checks`` the three hunts had the packer stalled in 516 of 524,
+734 of 737 and 1,020 of 1,023 cycles, and the early ``sec_last`` of the
+case for row E12 waited 16 cycles.
+
+``check-hunt-mutants`` runs all twelve runs on the unmutated design, which
+must pass, and then on each of the 26 mutants of ``eco/hunt_mutants.toml``.
+Each mutant changes one expression of the ECO's RTL patch, and every line
+of the patch that holds logic has at least one. A mutant that no run kills
+fails the check, unless it names a proof that it equals the patched design
+from reset and that proof passes. The first campaign left five survivors.
+Three were gaps in the cases, which rows E12 to E14 closed with the cases
+above. Two are equivalent and proved so:
+
+=============================== ================================================ ==========================
+Mutant                          Why no run can see it                            Proof
+=============================== ================================================ ==========================
+``first_early_on_word_1023``    Index 1,023 is recorded only at the end of a     k-induction with three
+                                sector with ``sec_last`` on word 1,023, which    invariants
+                                clears the record's validity in the same cycle   (``eco/mutant_proofs.toml``)
+``reset_keeps_repeat``          ``slip_repeat`` is read only at word 1,023 of a  equivalence from reset,
+                                sector with an early ``sec_last``, whose first   free registers
+                                early ``sec_last`` has written it
+=============================== ================================================ ==========================
+
+In ``eco1_hunt_checks``, 24 mutants were killed and the two proofs passed.
+The geometry run kills 19 of them, the backpressure run 15 and the reset
+run 14. The backpressure run alone kills the mutants that drop a
+configuration word in the hunt, that wait for the packer before dropping,
+and that record an early ``sec_last`` in every stalled cycle, and the reset
+run alone kills the two that miss a reset of ``hunt`` or of the record. Both checks fail on planted inputs
+(``make checks-bad-eco1``): the stall check on the geometry run, whose
+hunts meet no stalled packer, and the mutant check on a mutant that changes
+nothing and on a missed reset of ``hunt`` that claims a proof, which is
+refused.
 
 Known weaknesses of release 1.1:
 
-* The mutant draw put only one mutant in the new logic (``drop`` stuck at 1
-  in ``pop``, caught by the smoke run). A second draw with another seed put
-  one in ``slip_word``, which the geometry run caught. No other mutant of
-  the hunt logic has been tried on the RTL. Eight wrong versions of the
-  rule, tried in a scratch copy of the model (the old rule, a
-  configuration word that clears the index, a hunt that ignores word 1,023
-  and others), each made the case generator's own checks of the hunts and
-  records stop. That checks the model and the cases, not the RTL.
-* The bench can't see the packer stall, because it may not reach inside the
-  design. That the backpressure run's hunts meet a stalled packer rests on
-  a probe run while the case was written (2,232 of 2,242 hunt cycles) and
-  on the 400-word lead that fills the 128-word FIFO.
+* The hunt mutants are written by hand, one or two an expression of the
+  patch. Faults that change two expressions at once, or that lie in the
+  1.0 logic around the patch, are tried only by the sign-off draw.
+* The packer stall in a hunt is seen by the probe of ``check-hunt-stall``,
+  not by the bench. The case of row E12 depends on timing: the wait of its
+  early ``sec_last`` was found by a probe run and holds only while the
+  pipeline's timing is unchanged. The check fails when it no longer holds.
 * Hunts of one or two words get no check that every word is taken at once,
   only the comparison of units and records.
 * A source whose packets are not 1,024 words long never repeats an index,
