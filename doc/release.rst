@@ -24,7 +24,9 @@ against the patched RTL and the frozen 1.0 layout.
 
 ``make release`` from a clean checkout gave SIGNOFF PASS under the release
 bars for both configurations, and every own check passed on both
-(``release_1_1``). Take the views of release 1.1 from
+(``release_1_1``). After the release, three test cases and two own checks
+of the hunt were added (``eco1_hunt_checks``). They change no RTL, netlist
+or layout, and the release run was repeated on them. Take the views of release 1.1 from
 ``build/flow/release_1_1/views`` (``make views-eco1``). The integration
 notes say what changed for the chip.
 
@@ -35,8 +37,9 @@ Known limits of release 1.1, beyond those of release 1.0 below:
 * A source in step that moves ``sec_last`` to the same early index in two
   sectors in a row, both without ``sec_last`` on word 1,023, is taken for a
   slipped one, and the sector after them is lost.
-* The mutant draw put one mutant in the new logic. The verification
-  document lists what else stands in for mutants of the hunt.
+* The mutant draw put one mutant in the new logic. The own hunt check
+  tries 26 hand-written mutants of it instead, but none that change two
+  expressions at once.
 
 Release 1.0
 -----------

@@ -77,3 +77,29 @@ coverage and mutants (26 of 30 and 18 of 20 caught) beside the 1.0 checks.
 
 Not run: flat timing at a chip level, and any use of the views at a chip
 level, as for release 1.0.
+
+Second run, with the hunt checks
+--------------------------------
+
+``make release`` ran again in a fresh clone of commit ``1412115``, which
+adds three test cases of the ECO, the hunt probe and the hunt mutants
+(``eco1_hunt_checks``) and changes no RTL, netlist, script of the layout or
+constraint. The make took 27 minutes 8 seconds::
+
+    SIGNOFF PASS coronet_pua: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS coronet_pua_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both reports mark the run as a release with nothing left out. The ECO's
+bench passed 16 of 16 items on the new cases, coverage and the mutant draw
+gave the figures above, and the routed ECO DEF is the same file, byte for
+byte, as that of the first run's build. The 1.1 views' manifest names
+commit ``1412115`` with a clean work tree. The own checks on the ECO build
+gave the nine lines above again, and the two hunt checks::
+
+    hunt_stall: PASS run backpressure: 3 hunts, each with the packer stalled in half its cycles or more,
+    and a first early sec_last held 16 cycles by a stalled packer
+    hunt_mutants: PASS 24 of 26 mutants killed, 2 proved equivalent (first_early_on_word_1023, reset_keeps_repeat)
+
+In the same clone, ``make checks-bad`` and ``make checks-bad-eco1`` saw
+each of the 9 and 9 checks fail on its planted fault, the two hunt checks
+included (2 minutes 37 seconds).

@@ -45,11 +45,13 @@ Run                      Cells        Stage     clk_core WNS   clk_unit WNS   TN
 `eco1_stage`_            28,964       ECO 1     +0.122 ns      +0.640 ns      0         +0.013 ns   0         0       11,221 um2
 `eco1_stage`_            28,964       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,221 um2
 `release_1_1`_           28,964       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,221 um2
+`eco1_hunt_checks`_      28,964       checks    n/a            n/a            n/a       n/a         n/a       n/a     n/a
 =======================  ===========  ========  =============  =============  ========  ==========  ========  ======  ===========
 
 The two ``eco1_stage`` rows are the ECO stage on the routed 1.0 database and its sign-off run
 (``eco1_signoff``), whose configuration also judges the layout against its frozen start: 80 cells added,
-10 removed, none moved and 143 nets rerouted. The ``worst_paths`` row splits the slack of ``signoff_final_limits`` by clock group, since the worst
+10 removed, none moved and 143 nets rerouted. ``eco1_hunt_checks`` changed only test cases and own checks,
+and ``release_1_1`` was run again on them with the same figures. The ``worst_paths`` row splits the slack of ``signoff_final_limits`` by clock group, since the worst
 setup slack of that run (+0.069 ns) belongs to the reset bound on ``sec_ready``. The ``synthesis_ways`` row
 is from RTL before the freeze, and ``synthesis_final`` holds the count of the frozen RTL.
 
@@ -80,3 +82,4 @@ final hold margin.
 .. _release_1_0: release_1_0.rst
 .. _eco1_stage: eco1_stage.rst
 .. _release_1_1: release_1_1.rst
+.. _eco1_hunt_checks: eco1_hunt_checks.rst
