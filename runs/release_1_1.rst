@@ -103,3 +103,8 @@ gave the nine lines above again, and the two hunt checks::
 In the same clone, ``make checks-bad`` and ``make checks-bad-eco1`` saw
 each of the 9 and 9 checks fail on its planted fault, the two hunt checks
 included (2 minutes 37 seconds).
+
+CI (``.ci/run``) passed on commit ``176f856``, which adds only documents and
+run records to ``1412115``, in a fresh clone with an empty home folder, in
+12 minutes 59 seconds. Beside the earlier steps it now runs both hunt
+checks, with the lines shown above.
