@@ -44,7 +44,7 @@ the packer stalled at about every eleventh word of it (word 9, 20, 30 and so
 on, 16 to 18 cycles each), and word 731 was one of them, so the case puts
 the early ``sec_last`` there. The stall check now requires that wait.
 
-The other two survivors can't be seen at any port. eqcheck proved
+The other two survivors can't be seen at any port. The equivalence checker proved
 ``reset_keeps_repeat`` equal to the patched ingress from reset in 34 s. On
 ``first_early_on_word_1023`` it stopped inconclusive after 6.6 minutes
 (``tools/README.rst``), and SymbiYosys proved it by k-induction in 12 s,
