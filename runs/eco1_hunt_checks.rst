@@ -25,7 +25,7 @@ killed and five survived::
     hunt_without_early_last, reset_keeps_record, reset_keeps_repeat
 
 The same list run again on those cases with the final check (scripts of
-``1412115``, in a clone of ``1c4cff5``) gave the same five survivors, with
+``b6d108f``, in a clone of ``1c4cff5``) gave the same five survivors, with
 the two equivalent ones now proved. Three were gaps in the cases (review rows E12 to E14). In
 ``first_early_while_stalled`` the ingress records an early ``sec_last`` in
 every cycle that the packer holds it, so two flag errors at different
@@ -57,7 +57,7 @@ induction step failed on ``hunt``.
 After the new cases
 -------------------
 
-On commit ``1412115``, in a fresh clone under ``make release`` (run
+On commit ``b6d108f``, in a fresh clone under ``make release`` (run
 ``release_1_1``, second run)::
 
     hunt_stall: no hunt outside geometry, backpressure, reset

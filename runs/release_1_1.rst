@@ -81,10 +81,10 @@ level, as for release 1.0.
 Second run, with the hunt checks
 --------------------------------
 
-``make release`` ran again in a fresh clone of commit ``1412115``, which
+``make release`` ran again in a fresh clone of commit ``b6d108f``, which
 adds three test cases of the ECO, the hunt probe and the hunt mutants
 (``eco1_hunt_checks``) and changes no RTL, netlist, script of the layout or
-constraint. The make took 27 minutes 8 seconds::
+constraint. The make took 27 minutes 58 seconds::
 
     SIGNOFF PASS coronet_pua: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS coronet_pua_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
@@ -93,7 +93,7 @@ Both reports mark the run as a release with nothing left out. The ECO's
 bench passed 16 of 16 items on the new cases, coverage and the mutant draw
 gave the figures above, and the routed ECO DEF is the same file, byte for
 byte, as that of the first run's build. The 1.1 views' manifest names
-commit ``1412115`` with a clean work tree. The own checks on the ECO build
+commit ``b6d108f`` with a clean work tree. The own checks on the ECO build
 gave the nine lines above again, and the two hunt checks::
 
     hunt_stall: PASS run backpressure: 3 hunts, each with the packer stalled in half its cycles or more,
@@ -102,9 +102,4 @@ gave the nine lines above again, and the two hunt checks::
 
 In the same clone, ``make checks-bad`` and ``make checks-bad-eco1`` saw
 each of the 9 and 9 checks fail on its planted fault, the two hunt checks
-included (2 minutes 37 seconds).
-
-CI (``.ci/run``) passed on commit ``176f856``, which adds only documents and
-run records to ``1412115``, in a fresh clone with an empty home folder, in
-12 minutes 59 seconds. Beside the earlier steps it now runs both hunt
-checks, with the lines shown above.
+included (3 minutes 3 seconds).
