@@ -103,3 +103,8 @@ gave the nine lines above again, and the two hunt checks::
 In the same clone, ``make checks-bad`` and ``make checks-bad-eco1`` saw
 each of the 9 and 9 checks fail on its planted fault, the two hunt checks
 included (3 minutes 3 seconds).
+
+CI (``.ci/run``) passed on commit ``f052887``, which adds only documents and
+run records to ``b6d108f``, in a fresh clone with an empty home folder, in
+12 minutes 37 seconds. Beside the earlier steps it now runs both hunt
+checks, which gave the lines shown above.
