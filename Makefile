@@ -38,7 +38,7 @@ endef
 .PHONY: all synth floorplan place picture check-floorplan ci-flow ways clean FORCE unit-picture worst-paths
 .PHONY: cts route final gds routed-picture views eco signoff release
 
-all: eco views eco1 views-eco1
+all: eco views
 
 # Synthesis
 synth: $(BUILD)/synth/coronet_pua.v
@@ -189,18 +189,34 @@ $(BUILD)/eco/coronet_pua.def: $(BUILD)/eco/inputs.sha256
 $(BUILD)/eco/coronet_pua.gds: $(BUILD)/eco/coronet_pua.def $(GDS_INPUTS)
 	$(PYTHON_EXE) flow/gds.py --settings flow/settings.tcl --def $< --out $@ 2>&1 | tee $(BUILD)/eco-gds.log
 
-# Everything from the sources to the layout, then the sign-off run of release 1.0 and of ECO 1, one after
-# the other, each followed by the project's own checks
+# Everything from the sources to the layout, then the sign-off run of each speed grade, one after the other,
+# and the project's own checks
 SIGNOFF_FLAGS ?=
-signoff: eco views eco1 views-eco1
+signoff: eco views
+	signoff run signoff/coronet_pua_1ghz.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/coronet_pua.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks
-	signoff run signoff/coronet_pua_eco1.toml $(SIGNOFF_FLAGS)
-	$(MAKE) checks-eco1
 
-# The same with the release bars, under which nothing may be open
+# The same with the release bars, under which nothing may be open, then release 1.1 rebuilt from its commit
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) release-1.1
+
+# An earlier release, rebuilt and signed off in a clone of its commit by that commit's own make release
+RELEASE_1_1_COMMIT := b6d108f7f5d257cceeb9dde33e27a81727b26fb7
+RELEASE_1_1 := build/release_1_1
+.PHONY: release-1.1
+release-1.1:
+	rm -rf $(RELEASE_1_1)
+	mkdir -p $(RELEASE_1_1)
+	git clone -q --no-checkout . $(RELEASE_1_1)/src
+	git -C $(RELEASE_1_1)/src checkout -q $(RELEASE_1_1_COMMIT)
+	@echo "release-1.1: make release in a clone of $$(git -C $(RELEASE_1_1)/src rev-parse HEAD)"
+	cd $(RELEASE_1_1)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make release 2>&1 | tee ../release.log
+	grep -E '^SIGNOFF ' $(RELEASE_1_1)/release.log | tee $(RELEASE_1_1)/verdicts.txt
+	test "$$(grep -c '^SIGNOFF PASS' $(RELEASE_1_1)/verdicts.txt)" = 2 \
+	    || { echo "release-1.1: FAIL, two SIGNOFF PASS lines expected"; exit 1; }
+	echo "release-1.1: PASS commit $(RELEASE_1_1_COMMIT), both configurations SIGNOFF PASS"
 
 # Floorplan and scan targets on the placed block
 check-floorplan: $(BUILD)/place/coronet_pua.odb
@@ -250,5 +266,4 @@ clean:
 	rm -rf $(BUILD)
 
 include ci.mk
-include eco1.mk
 -include checks.mk

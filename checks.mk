@@ -33,11 +33,12 @@ SPECIFICATION := doc/specification.rst
     check-equivalence-final-bad
 
 checks: check-layout-rules check-utilization check-clock-tree check-slvt check-scan-shift check-reset-x \
-    ci-equivalence check-abstract views-correlation
+    ci-equivalence check-equivalence-final check-abstract views-correlation check-hunt-stall check-hunt-mutants
 
 # Run every check on its planted fault, each of which must fail
 BAD_CHECKS ?= check-layout-rules-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-scan-shift-bad \
-    check-reset-x-bad check-equivalence-bad check-abstract-bad views-correlation-bad
+    check-reset-x-bad check-equivalence-bad check-equivalence-final-bad check-abstract-bad views-correlation-bad \
+    check-hunt-stall-bad check-hunt-mutants-bad
 checks-bad:
 	mkdir -p $(CHECKS)/bad
 	for check in $(BAD_CHECKS); do \
@@ -199,3 +200,40 @@ views-correlation-bad:
 	python3 scripts/correlate_views.py --views $(VIEWS_DIR) --plant $(CHECKS)/bad/coronet_pua_slow.lib
 	python3 scripts/correlate_views.py --signoff $(SIGNOFF_DIR) --views $(VIEWS_DIR) \
 	    --slow-lib $(CHECKS)/bad/coronet_pua_slow.lib --work $(CHECKS)/bad/correlation --out $(CHECKS)/bad/correlation.txt
+
+# The hunt inside the block, which the bench can't see at the ports: only the slip runs hunt, the backpressure
+# run's three hunts each meet a stalled packer in half their cycles or more, a first early sec_last waits there
+# for the stalled packer, and every mutant of tests/hunt_mutants.toml fails a bench run
+.PHONY: check-hunt-stall check-hunt-mutants check-hunt-stall-bad check-hunt-mutants-bad
+HUNT_CHECK_ARGS = --command "$(BENCH_SIMULATE)" --design design.json --source . --probe scripts/hunt_probe.sv \
+    --jobs $(BENCH_JOBS)
+check-hunt-stall:
+	mkdir -p $(CHECKS)
+	python3 scripts/hunt_mutants.py stall $(HUNT_CHECK_ARGS) --out $(CHECKS)/hunt_stall --stalled-run backpressure \
+	    --min-hunts 3 --min-early-wait 2 --hunt-runs geometry,backpressure,reset | tee $(CHECKS)/hunt_stall.txt
+
+HUNT_PROOFS = --prove reset="$(MUTANT_PROOF_RESET)" --prove induction="python3 scripts/mutant_proof.py"
+check-hunt-mutants:
+	mkdir -p $(CHECKS)
+	python3 scripts/hunt_mutants.py mutants $(HUNT_CHECK_ARGS) $(HUNT_PROOFS) --out $(CHECKS)/hunt_mutants \
+	    --mutants tests/hunt_mutants.toml | tee $(CHECKS)/hunt_mutants.txt
+
+# Expected to fail: the geometry run, whose hunts meet no stalled packer
+check-hunt-stall-bad:
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/hunt_mutants.py stall $(HUNT_CHECK_ARGS) --out $(CHECKS)/bad/hunt_stall --stalled-run geometry \
+	    --min-hunts 3 --min-early-wait 2 --hunt-runs geometry,backpressure --runs geometry,backpressure \
+	    | tee $(CHECKS)/bad/hunt_stall.txt
+
+# Expected to fail on the smoke run alone: a mutant that changes nothing, which no run can kill, and a missed
+# reset of the hunt, which the smoke run can't see and whose claimed proof must be refused
+check-hunt-mutants-bad:
+	mkdir -p $(CHECKS)/bad
+	printf '%s\n' '[[mutant]]' 'name = "unchanged"' 'file = "rtl/cp_ingress.sv"' \
+	    'find = "assign pop  = data_beat | config_take | drop;"' \
+	    'replace = "assign pop  = data_beat | config_take | drop;"' 'breaks = "nothing"' \
+	    '[[mutant]]' 'name = "reset_keeps_hunt"' 'file = "rtl/cp_ingress.sv"' 'find = "hunt <= 1'"'"'b0;"' \
+	    'replace = "hunt <= (hunt === 1'"'"'b1);"' 'breaks = "a reset leaves the hunt on"' 'proof = "reset"' \
+	    'why = "planted: not equivalent"' > $(CHECKS)/bad/mutants.toml
+	python3 scripts/hunt_mutants.py mutants $(HUNT_CHECK_ARGS) $(HUNT_PROOFS) --out $(CHECKS)/bad/hunt_mutants \
+	    --mutants $(CHECKS)/bad/mutants.toml --runs smoke | tee $(CHECKS)/bad/hunt_mutants.txt

@@ -4,9 +4,9 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/coronet_pua.toml
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-function ci-early ci-eco1
+.PHONY: ci ci-model ci-function ci-early ci-hunt
 
-ci: ci-model ci-function ci-flow ci-equivalence ci-early ci-eco1
+ci: ci-model ci-function ci-flow ci-equivalence ci-early ci-hunt
 	@echo "CI PASS"
 
 # Reference model round trip, and its failure on a corrupted unit
@@ -25,8 +25,6 @@ ci-function:
 ci-early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/ci/place/global.def --out $(CI_OUT)/early
 
-# ECO 1: the patched copy's model round trip, its bench, coverage and mutants, and the hunt checks
-ci-eco1: eco1-source
-	cd $(ECO1_SOURCE) && python3 model/coronet_model.py --sectors 24
-	$(SIGNOFF) run signoff/coronet_pua_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/eco1
+# The hunt checks: packer stall in the hunt, and the hunt mutants with their proofs
+ci-hunt:
 	$(MAKE) --no-print-directory check-hunt-stall check-hunt-mutants CHECKS=$(CI_OUT)/hunt

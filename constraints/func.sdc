@@ -1,8 +1,18 @@
 # Coronet-PUA functional mode
 # Times in ps, capacitances in fF.
 
+# Speed grade: the core period in ps, 1000 for the 1 GHz grade and 1111 for the 900 MHz grade. A run sets
+# CORE_PERIOD_PS as a Tcl or environment variable, and the flow closes the block at the 1 GHz default.
+if {[info exists CORE_PERIOD_PS]} {
+    set core_period $CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 1000
+}
+
 # clk_core
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 33 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
@@ -73,11 +83,11 @@ set_input_delay {*}$unit_outside -min 0 -add_delay [get_ports {scan_en scan_mode
 # The only paths from clk_core to clk_unit are the Gray write pointer into its two-flop synchronizer and the
 # flag column read behind that pointer. One core period bounds the skew between pointer bits, so at most one
 # bit changes while the far side samples, and hold does not apply between asynchronous clocks.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_unit]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_unit]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_unit]
 # The only path from clk_unit to clk_core is the Gray read pointer into its two-flop synchronizer. It is held
 # to the shorter period for the same reason, and hold does not apply between asynchronous clocks.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_unit] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_unit] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_unit] -to [get_clocks clk_core]
 
 # Reset pins
@@ -86,7 +96,7 @@ set_input_delay {*}$unit_outside 0 [get_ports rst_unit_n]
 # Both pins assert asynchronously and are released through a two-flop synchronizer in each domain, so no
 # clock edge governs them. One core period bounds assertion through the synchronizers to every register,
 # sec_ready and unit_valid, and hold does not apply to an asynchronous input.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_unit_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_unit_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_unit_n}]
 # The same assertion clears unit_valid at once, and the receiver samples it on clk_unit. It is held to one
 # unit period, of which the port's own budget takes 940 ps.

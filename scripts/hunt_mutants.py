@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hunt checks on the patched sources: the packer stall in the hunt, and mutants of the hunt logic"""
+"""Hunt checks on the sources: the packer stall in the hunt, and mutants of the hunt logic"""
 
 import argparse
 import concurrent.futures
@@ -287,8 +287,8 @@ def main():
     for name in ("stall", "mutants"):
         sub = commands.add_parser(name, help=helps[name])
         sub.add_argument("--command", required=True, help="simulator command, without file list and plusargs")
-        sub.add_argument("--design", required=True, help="design description of the patched copy")
-        sub.add_argument("--source", required=True, help="root of the patched copy")
+        sub.add_argument("--design", required=True, help="design description")
+        sub.add_argument("--source", required=True, help="root of the sources")
         sub.add_argument("--probe", required=True)
         sub.add_argument("--out", required=True)
         sub.add_argument("--runs", help="comma-separated run names, default every run")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Proof that a mutant of the ingress equals the patched ingress from reset"""
+"""Proof that a mutant of the ingress equals the ingress from reset"""
 
 import argparse
 import fnmatch
@@ -135,7 +135,7 @@ def design_files(source):
 
 
 def write_copies(source, mutant, out):
-    """Write the patched and the mutated module under new names; return (module, file, copy a, copy b)."""
+    """Write the original and the mutated module under new names; return (module, file, copy a, copy b)."""
     original = os.path.normpath(os.path.join(source, mutant["file"]))
     if not os.path.isfile(original):
         raise Refused(f"{original}, the mutant's file, is missing")
@@ -231,7 +231,7 @@ def write_miter(out, module, ports, registers, excepted, invariants):
         raise Refused(f"module {module} has no outputs")
     free = [(name, width) for name, width in inputs if name not in (CLOCK, RESET) + TIED_LOW]
 
-    lines = ["// Miter of the patched module (a) and the mutant (b), written by scripts/mutant_proof.py", "",
+    lines = ["// Miter of the original module (a) and the mutant (b), written by scripts/mutant_proof.py", "",
              "(* blackbox *)",
              "module fv_env (input logic rst_free, output logic clk, output logic rst_n, output logic check);",
              "endmodule", "",
@@ -373,13 +373,13 @@ def judge(out, code, text, claims, miter):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     here = os.path.dirname(os.path.abspath(__file__))
-    parser.add_argument("--source", required=True, help="root of the patched sources, holding rtl/files.f")
+    parser.add_argument("--source", required=True, help="root of the sources, holding rtl/files.f")
     parser.add_argument("--mutants", required=True, help="TOML list of [[mutant]] tables")
     parser.add_argument("--name", required=True, help="the mutant to prove")
     parser.add_argument("--out", required=True, help="folder for the generated files and the sby run")
     parser.add_argument("--depth", type=int, help="steps of base case and induction (two steps a clock cycle)")
-    parser.add_argument("--proofs", default=os.path.join(here, "..", "eco", "mutant_proofs.toml"),
-                        help="TOML of proof recipes, default eco/mutant_proofs.toml")
+    parser.add_argument("--proofs", default=os.path.join(here, "..", "tests", "mutant_proofs.toml"),
+                        help="TOML of proof recipes, default tests/mutant_proofs.toml")
     parser.add_argument("--timeout", type=int, default=840, help="seconds for the sby run")
     args = parser.parse_args()
     try:
