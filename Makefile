@@ -129,8 +129,8 @@ $(BUILD)/eco/coronet_pua.png: $(BUILD)/eco/coronet_pua.def flow/picture.tcl
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEW_FILES := coronet_pua.gds coronet_pua.v coronet_pua.lef coronet_pua_slow.lib coronet_pua_fast.lib \
-    coronet_pua_slow.spef coronet_pua_typical.spef coronet_pua_fast.spef coronet_pua_func.sdc coronet_pua_shift.sdc \
-    layout_rules.txt
+    coronet_pua_1ghz_slow.lib coronet_pua_1ghz_fast.lib coronet_pua_slow.spef coronet_pua_typical.spef \
+    coronet_pua_fast.spef coronet_pua_func.sdc coronet_pua_func_1ghz.sdc coronet_pua_shift.sdc layout_rules.txt
 views: $(VIEWS)/MANIFEST.txt
 
 # Drop the intermediate files that earlier runs left among the views
@@ -142,7 +142,8 @@ $(VIEWS_WORK)/views.sdc: constraints/func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/coronet_pua.lef $(VIEWS)/coronet_pua.v $(VIEWS)/coronet_pua_func.sdc $(VIEWS)/coronet_pua_shift.sdc &: \
+$(VIEWS)/coronet_pua.lef $(VIEWS)/coronet_pua.v $(VIEWS)/coronet_pua_func.sdc $(VIEWS)/coronet_pua_func_1ghz.sdc \
+    $(VIEWS)/coronet_pua_shift.sdc &: \
     $(VIEWS_WORK)/inputs.sha256 flow/abstract_tracks.py
 	FLOW_OUT=$(BUILD) $(LAYOUT_RUN) flow/abstract.tcl 2>&1 | tee $(BUILD)/views-abstract.log
 	python3 flow/abstract_tracks.py --settings flow/settings.tcl --tracks $(BUILD)/floorplan/tracks.json \
@@ -158,8 +159,14 @@ $(VIEWS)/coronet_pua_%.spef: $(VIEWS_WORK)/coronet_pua.spef
 	mkdir -p $(@D)
 	cp $< $@
 
+# Timing models of each corner, under the 1.x names for the 900 MHz grade and with the grade in the name for 1 GHz
 $(VIEWS)/coronet_pua_%.lib: $(VIEWS)/coronet_pua_%.spef $(VIEWS_WORK)/inputs.sha256 $(VIEWS_WORK)/views.sdc
-	FLOW_OUT=$(BUILD) VIEW_CORNER=$* $(LAYOUT_RUN) flow/timing_model.tcl 2>&1 | tee $(BUILD)/views-$*.log
+	FLOW_OUT=$(BUILD) VIEW_CORNER=$* VIEW_NAME=coronet_pua_$* VIEW_PERIOD_PS=1111 $(LAYOUT_RUN) flow/timing_model.tcl \
+	    2>&1 | tee $(BUILD)/views-$*.log
+
+$(VIEWS)/coronet_pua_1ghz_%.lib: $(VIEWS)/coronet_pua_%.spef $(VIEWS_WORK)/inputs.sha256 $(VIEWS_WORK)/views.sdc
+	FLOW_OUT=$(BUILD) VIEW_CORNER=$* VIEW_NAME=coronet_pua_1ghz_$* VIEW_PERIOD_PS=1000 $(LAYOUT_RUN) \
+	    flow/timing_model.tcl 2>&1 | tee $(BUILD)/views-1ghz-$*.log
 
 $(VIEWS)/coronet_pua.gds: $(BUILD)/eco/coronet_pua.gds
 	mkdir -p $(@D)

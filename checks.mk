@@ -33,7 +33,8 @@ SPECIFICATION := doc/specification.rst
     check-equivalence-final-bad
 
 checks: check-layout-rules check-utilization check-clock-tree check-slvt check-scan-shift check-reset-x \
-    ci-equivalence check-equivalence-final check-abstract views-correlation check-hunt-stall check-hunt-mutants
+    ci-equivalence check-equivalence-final check-abstract views-correlation views-correlation-1ghz check-hunt-stall \
+    check-hunt-mutants check-hunt-900
 
 # Run every check on its planted fault, each of which must fail
 BAD_CHECKS ?= check-layout-rules-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-scan-shift-bad \
@@ -194,6 +195,15 @@ views-correlation:
 	python3 scripts/correlate_views.py --signoff $(SIGNOFF_DIR) --views $(VIEWS_DIR) --work $(CHECKS)/views/correlation \
 	    --out $(CHECKS)/views/correlation.txt
 
+# The 1 GHz grade's timing models against its own sign-off run
+SIGNOFF_DIR_1GHZ ?= build/signoff/coronet_pua_1ghz
+.PHONY: views-correlation-1ghz
+views-correlation-1ghz:
+	mkdir -p $(CHECKS)/views
+	python3 scripts/correlate_views.py --signoff $(SIGNOFF_DIR_1GHZ) --views $(VIEWS_DIR) \
+	    --slow-lib $(VIEWS_DIR)/coronet_pua_1ghz_slow.lib --fast-lib $(VIEWS_DIR)/coronet_pua_1ghz_fast.lib \
+	    --work $(CHECKS)/views/correlation_1ghz --out $(CHECKS)/views/correlation_1ghz.txt
+
 # Expected to fail: the slow model with the setup arcs of the sec_ inputs 50 ps longer
 views-correlation-bad:
 	mkdir -p $(CHECKS)/bad
@@ -205,7 +215,9 @@ views-correlation-bad:
 # run's three hunts each meet a stalled packer in half their cycles or more, a first early sec_last waits there
 # for the stalled packer, and every mutant of tests/hunt_mutants.toml fails a bench run
 .PHONY: check-hunt-stall check-hunt-mutants check-hunt-stall-bad check-hunt-mutants-bad
-HUNT_CHECK_ARGS = --command "$(BENCH_SIMULATE)" --design design.json --source . --probe scripts/hunt_probe.sv \
+# The bench runs at the core period of the design description: 1 GHz here, 900 MHz with HUNT_DESIGN=design.json
+HUNT_DESIGN ?= design_1ghz.json
+HUNT_CHECK_ARGS = --command "$(BENCH_SIMULATE)" --design $(HUNT_DESIGN) --source . --probe scripts/hunt_probe.sv \
     --jobs $(BENCH_JOBS)
 check-hunt-stall:
 	mkdir -p $(CHECKS)
@@ -217,6 +229,11 @@ check-hunt-mutants:
 	mkdir -p $(CHECKS)
 	python3 scripts/hunt_mutants.py mutants $(HUNT_CHECK_ARGS) $(HUNT_PROOFS) --out $(CHECKS)/hunt_mutants \
 	    --mutants tests/hunt_mutants.toml | tee $(CHECKS)/hunt_mutants.txt
+
+# Both hunt checks again at 900 MHz
+.PHONY: check-hunt-900
+check-hunt-900:
+	$(MAKE) --no-print-directory check-hunt-stall check-hunt-mutants HUNT_DESIGN=design.json CHECKS=$(CHECKS)/900
 
 # Expected to fail: the geometry run, whose hunts meet no stalled packer
 check-hunt-stall-bad:

@@ -27,7 +27,10 @@ workload        24 sectors back to back at the default geometry, prints      rat
 incompressible  Random data with compression on and off
 compressible    Zero sectors, repeats of period 1 to 48, runs, sparse data
 identical       Zero and identical sectors back to back, with and without    R1
-                gaps and bubbles
+                gaps and bubbles. One idle cycle inside a sector before a
+                word of each phase (word index mod 4 of 0 to 3), the
+                source sending the sector as packets that break there, and
+                one right after word 1,023
 tail            A repeating tail continued, broken and drained, a same-hash  R2, S2
                 pair across back-to-back sectors, far matches at a row end
 config          Enable and depth changes between back-to-back sectors,       R3
@@ -38,13 +41,19 @@ backpressure    Long ``unit_ready`` stalls, FIFO full, ``sec_ready`` low
 reset           Each reset alone in mid-traffic, a word offered as the       R5, R6, S1, S3,
                 reset asserts and right after it ends, a straddling sector,  S4, A2
                 the FIFO full, a reset as a record leaves, an out-of-step
-                source, the bypass under ``scan_mode``
+                source, the bypass under ``scan_mode``. After the last
+                reset, at full rate with no idle cycle: the 500-word slip,
+                a configuration word right after word 1,023, and a slip
+                with a configuration word right after the word 1,023 that
+                ends its hunt
 random          Random gaps, ready, configuration words, data kinds and      all
 (seeds 1, 2)    one reset on each pin
 =============== ============================================================ ==================
 
 The workload run measured 1,024 cycles per sector (the limit is 1,024).
-The twelve runs take about 2 s together in the simulator.
+The twelve runs take about 3 s together in the simulator. All of them
+also run with the core clock at 1.000 ns (``+period_ns=1.000``, through
+``signoff/coronet_pua_1ghz.toml``), the unit clock staying at 1.876 ns.
 
 Mutants
 -------

@@ -13,10 +13,13 @@ source flow/corners.tcl
 write_abstract_lef -bloat_occupied_layers $work_dir/coronet_pua_closed.lef
 write_verilog $stage_dir/coronet_pua.v
 
-# Write each mode's constraints as they apply to the routed block's propagated trees
+# Write each mode's constraints as they apply to the routed block's propagated trees, the functional mode once
+# for each speed grade: 900 MHz under the 1.x name, 1 GHz with the grade in the name
 set ::clock_tree_built 1
-foreach mode {func shift} {
+foreach {mode grade period} {func "" 1111 func _1ghz 1000 shift "" 1111} {
+    set ::env(CORE_PERIOD_PS) $period
     set functional_constraints constraints/$mode.sdc
     source flow/constraints.tcl
-    write_sdc $stage_dir/coronet_pua_$mode.sdc
+    write_sdc $stage_dir/coronet_pua_$mode$grade.sdc
 }
+unset ::env(CORE_PERIOD_PS)

@@ -36,11 +36,9 @@ def size(args, settings):
     macro_area = sum(macro["width"] * macro["height"] for macro in facts["macros"])
     cell_area = facts["cell_area"] + facts["scan_area_increase"]
 
-    # Size the core from the utilization and the strip's aspect ratio
-    core_area = (cell_area + macro_area) / settings["utilization"]
-    height = math.sqrt(core_area / settings["aspect_ratio"])
-    rows = round(height / row_height)
-    sites = math.ceil(core_area / (rows * row_height) / site_width)
+    # Take the outline fixed at RTL freeze, and measure the starting utilization against it
+    rows = settings["core_rows"]
+    sites = settings["core_sites"]
 
     # Check that the turned macros leave a middle band
     tallest = max(min(macro["width"], macro["height"]) for macro in facts["macros"])
@@ -66,7 +64,7 @@ def size(args, settings):
     write_json(args.plan, plan)
 
     with open(args.tcl, "w") as handle:
-        handle.write("# Core sized from the synthesized area\n")
+        handle.write("# Core of the outline fixed at RTL freeze\n")
         handle.write(f"initialize_floorplan -site {settings['site']} -die_area {{{' '.join(map(str, plan['die']))}}} "
                      f"-core_area {{{' '.join(map(str, plan['core']))}}}\n")
     print(f"floorplan: core {width:.3f} x {height:.3f} um ({rows} rows), "

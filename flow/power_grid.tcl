@@ -21,7 +21,12 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_width
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Build the grid without its own connectivity check. That check runs before the rail stacks below exist, so it
+# would report every rail as cut off from the straps (PSM-9098). The grid is checked once the stacks are in.
+suppress_message PSM 9098
 pdngen
+unsuppress_message PSM 9098
 
 # Find the track centre nearest to a position; on the reserved layers only the free tracks count, and parity
 # picks one phase among them
@@ -225,4 +230,9 @@ if {[llength $rail_faults] || [llength $macro_faults]} {
         puts "power grid: no stack on $fault"
     }
     error "power grid: [llength $rail_faults] rails and [llength $macro_faults] macro supplies have no stack"
+}
+
+# Check that every shape of each supply net now reaches its straps
+foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name
 }

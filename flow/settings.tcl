@@ -12,9 +12,12 @@ set macro_pin_clearance 0.1
 # Constraints
 set functional_constraints constraints/func.sdc
 
-# Floorplan
+# Floorplan: the outline is fixed at RTL freeze, a core of 5,978 sites by 240 rows (322.812 x 64.800 um) inside
+# a 1.08 um margin, sized at 1.0's 50% starting utilization and 5:1
 set utilization 0.50
 set aspect_ratio 5.0
+set core_sites 5978
+set core_rows 240
 set core_margin 1.08
 set macro_halo 2.0
 set tap_distance 25

@@ -38,29 +38,38 @@ module coronet_pua
   assign scan_out = '0;
 
   // Either reset pin resets both domains
-  logic reset_pins_n;
-  logic core_rst_n;
-  logic unit_rst_n;
+  logic       reset_pins_n;
+  logic       core_rst_n;
+  logic       unit_rst_n;
+  logic [1:0] core_port_rst_n;
 
   assign reset_pins_n = rst_core_n & rst_unit_n;
 
-  cp_reset_sync u_core_reset (
-    .clk       (clk_core),
-    .rst_a_n   (reset_pins_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+  // One port gate copy for sec_ready and one for map_valid
+  cp_reset_sync #(
+    .PORT_COPIES (2)
+  ) u_core_reset (
+    .clk        (clk_core),
+    .rst_a_n    (reset_pins_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (core_rst_n),
+    .port_rst_n (core_port_rst_n)
   );
 
+  // verilator lint_off PINCONNECTEMPTY
   cp_reset_sync u_unit_reset (
-    .clk       (clk_unit),
-    .rst_a_n   (reset_pins_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (unit_rst_n)
+    .clk        (clk_unit),
+    .rst_a_n    (reset_pins_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (unit_rst_n),
+    .port_rst_n ()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // Ingress, hash and byte window
   logic              advance;
   logic              pack_stall;
+  logic              pack_marker;
   logic [3:0]        hash_valid;
   logic [3:0][8:0]   hash_bucket;
   logic [3:0][3:0]   hash_tag;
@@ -87,6 +96,7 @@ module coronet_pua
   ) u_ingress (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .port_rst_n    (core_port_rst_n[0]),
     .scan_en       (scan_en),
     .sec_valid     (sec_valid),
     .sec_ready     (sec_ready),
@@ -95,6 +105,7 @@ module coronet_pua
     .sec_cfg       (sec_cfg),
     .sec_lba       (sec_lba),
     .pack_stall    (pack_stall),
+    .pack_marker   (pack_marker),
     .advance       (advance),
     .hash_valid    (hash_valid),
     .hash_bucket   (hash_bucket),
@@ -263,6 +274,7 @@ module coronet_pua
     .enc_marker   (enc_marker),
     .enc_desc     (enc_desc),
     .pack_stall   (pack_stall),
+    .pack_marker  (pack_marker),
     .fifo_wr_en   (fifo_wr_en),
     .fifo_wr_data (fifo_wr_data),
     .fifo_wr_last (fifo_wr_last),
@@ -272,12 +284,13 @@ module coronet_pua
   );
 
   cp_map_delta u_map (
-    .clk       (clk_core),
-    .rst_n     (core_rst_n),
-    .rec_valid (rec_valid),
-    .rec_data  (rec_data),
-    .map_valid (map_valid),
-    .map_data  (map_data)
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .port_rst_n (core_port_rst_n[1]),
+    .rec_valid  (rec_valid),
+    .rec_data   (rec_data),
+    .map_valid  (map_valid),
+    .map_data   (map_data)
   );
 
   // Unit FIFO and output port

@@ -79,8 +79,11 @@ module cp_head_bank #(
   logic [11:0] upd_pos;
   logic        upd_parity;
   logic [63:0] upd_bucket;
-  logic        upd_far_valid;
-  logic [11:0] upd_far_limit;
+
+  // Offsets and position compares of each way, computed in the lookup stage
+  logic [WAYS-1:0][11:0] upd_offset;
+  logic [WAYS-1:0]       upd_before;
+  logic [WAYS-1:0]       upd_far;
 
   // Last bucket written
   logic [63:0] wr_bucket;
@@ -149,6 +152,25 @@ module cp_head_bank #(
     end
   end
 
+  // Subtract and compare each way's position in the lookup stage, where the bucket arrives early, to keep them
+  // off the update stage's pick
+  logic [WAYS-1:0][11:0] look_offset;
+  logic [WAYS-1:0]       look_before;
+  logic [WAYS-1:0]       look_far;
+  logic [11:0]           look_far_limit;
+
+  assign look_far_limit = look_pos - 12'd32;
+
+  always_comb begin
+    for (int i = 0; i < WAYS; i++) begin
+      logic [11:0] position;
+      position       = old_bucket[i*WAY_BITS +: 12];
+      look_offset[i] = look_pos - position;
+      look_before[i] = (position < look_pos);
+      look_far[i]    = (look_pos > 12'd32) & (position < look_far_limit);
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       upd_valid  <= 1'b0;
@@ -157,8 +179,9 @@ module cp_head_bank #(
       upd_pos    <= '0;
       upd_parity <= 1'b0;
       upd_bucket <= '0;
-      upd_far_valid <= 1'b0;
-      upd_far_limit <= '0;
+      upd_offset <= '0;
+      upd_before <= '0;
+      upd_far    <= '0;
       wr_bucket  <= '0;
     end else begin
       upd_valid  <= look_valid;
@@ -167,8 +190,9 @@ module cp_head_bank #(
       upd_pos    <= look_pos;
       upd_parity <= look_parity;
       upd_bucket <= old_bucket;
-      upd_far_valid <= (look_pos > 12'd32);
-      upd_far_limit <= look_pos - 12'd32;
+      upd_offset <= look_offset;
+      upd_before <= look_before;
+      upd_far    <= look_far;
       wr_bucket  <= new_bucket;
     end
   end
@@ -179,16 +203,14 @@ module cp_head_bank #(
   logic [WAYS-1:0][11:0] way_offset;
   logic [WAYS-1:0]       way_far;
 
-  // Compare against both limits rather than the difference, to keep the subtract off the select
   always_comb begin
     for (int i = 0; i < WAYS; i++) begin
       logic [3:0] tag;
       way_pos[i]    = upd_bucket[i*WAY_BITS +: 12];
       tag           = (WAYS > 4) ? upd_tag : upd_bucket[i*WAY_BITS+12 +: 4];
-      way_offset[i] = upd_pos - way_pos[i];
-      way_far[i]    = upd_far_valid & (way_pos[i] < upd_far_limit);
-      way_hit[i]    = upd_valid & (3'(i) < depth) & (way_pos[i] != NO_POS) & (tag == upd_tag)
-                    & (way_pos[i] < upd_pos);
+      way_offset[i] = upd_offset[i];
+      way_far[i]    = upd_far[i];
+      way_hit[i]    = upd_valid & (3'(i) < depth) & (way_pos[i] != NO_POS) & (tag == upd_tag) & upd_before[i];
     end
   end
 

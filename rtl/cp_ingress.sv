@@ -7,6 +7,7 @@ module cp_ingress
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
 
   input  logic              sec_valid,
@@ -17,6 +18,7 @@ module cp_ingress
   input  logic [39:0]       sec_lba,
 
   input  logic              pack_stall,
+  input  logic              pack_marker,
   output logic              advance,
 
   output logic [3:0]        hash_valid,
@@ -80,7 +82,10 @@ module cp_ingress
     return value;
   endfunction
 
-  // Skid buffer
+  // Skid buffer of three words. Each beat is decided a cycle ahead from the words left after this cycle's pop,
+  // so at full rate two words wait here and a beat is decided in every cycle.
+  localparam int SKID_WORDS = 3;
+
   typedef struct packed {
     logic [39:0] lba;
     logic        cfg;
@@ -88,26 +93,36 @@ module cp_ingress
     logic [31:0] data;
   } skid_entry_t;
 
+  skid_entry_t entries [SKID_WORDS];
   skid_entry_t head;
+  skid_entry_t next_head;
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
-  logic        skid_head;
-  logic        skid_tail;
+  logic [1:0]  skid_left;
+  logic [1:0]  skid_head;
+  logic [1:0]  skid_head_next;
+  logic [1:0]  skid_tail;
   logic        ready_q;
   logic        push;
   logic        pop;
 
-  assign sec_ready       = ready_q & rst_n;
+  function automatic logic [1:0] skid_step(input logic [1:0] index);
+    return (index == 2'(SKID_WORDS - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  assign sec_ready       = ready_q & port_rst_n;
   assign push            = sec_valid & sec_ready;
   assign skid_count_next = skid_count + 2'(push) - 2'(pop);
+  assign skid_left       = skid_count - 2'(pop);
+  assign skid_head_next  = pop ? skid_step(skid_head) : skid_head;
 
-  for (genvar i = 0; i < 2; i++) begin : g_skid
+  for (genvar i = 0; i < SKID_WORDS; i++) begin : g_skid
     logic        gclk;
     skid_entry_t entry;
 
     cp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (skid_tail == 1'(i))),
+      .enable      (push & (skid_tail == 2'(i))),
       .rst_n       (rst_n),
       .test_enable (scan_en),
       .gclk        (gclk)
@@ -120,21 +135,33 @@ module cp_ingress
         entry <= '{lba: sec_lba, cfg: sec_cfg, last: sec_last, data: sec_data};
       end
     end
+
+    assign entries[i] = entry;
   end
 
-  assign head = skid_head ? g_skid[1].entry : g_skid[0].entry;
+  // Read the skid at the head now and after the pop; index 3 never occurs and reads entry 0
+  function automatic skid_entry_t skid_read(input logic [1:0] index);
+    case (index)
+      2'd1:    return entries[1];
+      2'd2:    return entries[2];
+      default: return entries[0];
+    endcase
+  endfunction
+
+  assign head      = skid_read(skid_head);
+  assign next_head = skid_read(skid_head_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_count <= '0;
-      skid_head  <= 1'b0;
-      skid_tail  <= 1'b0;
+      skid_head  <= '0;
+      skid_tail  <= '0;
       ready_q    <= 1'b1;
     end else begin
       skid_count <= skid_count_next;
-      skid_head  <= skid_head ^ pop;
-      skid_tail  <= skid_tail ^ push;
-      ready_q    <= (skid_count_next != 2'd2);
+      skid_head  <= skid_head_next;
+      skid_tail  <= push ? skid_step(skid_tail) : skid_tail;
+      ready_q    <= (skid_count_next != 2'(SKID_WORDS));
     end
   end
 
@@ -160,39 +187,91 @@ module cp_ingress
 
   assign in_sector = (word_index != 10'd0);
 
-  // Classify the head word
-  logic       head_word;
+  // Beat of this cycle, decided in the cycle before
+  logic data_q;
+  logic marker_q;
+  logic drain_q;
+  logic advance_q;
+
+  logic       data_beat;
+  logic       marker_beat;
+  logic       drain_beat;
   logic       head_config;
   logic       hunt;
   logic       drop;
   logic [3:0] new_size;
   logic [3:0] new_count;
   logic       new_marker;
-  logic       data_beat;
-  logic       marker_beat;
-  logic       drain_beat;
   logic       config_take;
   logic       last_word;
 
-  assign head_word   = (skid_count != 2'd0) & ~hunt & (in_sector | ~head.cfg);
+  assign data_beat   = data_q;
+  assign marker_beat = marker_q;
+  assign drain_beat  = drain_q;
+  assign advance     = advance_q;
+
+  // Take configuration words that need no beat at once, and the marker's word with its beat
   assign head_config = (skid_count != 2'd0) & ~in_sector & head.cfg;
   assign new_size    = limit_size(head.data[7:4]);
   assign new_count   = limit_count(head.data[11:8]);
   assign new_marker  = head.data[12] | (new_size != cfg_size) | (new_count != cfg_count);
-
-  // Issue one beat, sector words first. No beat in reset, so the macros stay idle.
-  assign data_beat   = head_word & ~pack_stall;
-  assign marker_beat = head_config & new_marker & ~pack_stall;
-  assign drain_beat  = ~in_sector & (drain_left != '0) & ~head_word & ~(head_config & new_marker)
-                     & ~pack_stall;
-  assign advance     = rst_n & (data_beat | marker_beat | drain_beat);
-
-  assign config_take = head_config & (~new_marker | ~pack_stall);
+  assign config_take = head_config & (~new_marker | marker_beat);
   assign last_word   = data_beat & (word_index == 10'd1023);
 
   // Drop data words in the hunt, whatever the packer does
   assign drop = (skid_count != 2'd0) & hunt & ~head.cfg;
   assign pop  = data_beat | config_take | drop;
+
+  // State after this cycle's word, for the next cycle's decision
+  logic                  in_sector_next;
+  logic                  hunt_next;
+  logic [DRAIN_BITS-1:0] drain_next;
+  logic [3:0]            cfg_size_next;
+  logic [3:0]            cfg_count_next;
+
+  assign in_sector_next = data_beat ? (word_index != 10'd1023) : in_sector;
+  assign cfg_size_next  = config_take ? new_size : cfg_size;
+  assign cfg_count_next = config_take ? new_count : cfg_count;
+
+  // Classify the word that heads the skid buffer after the pop, without the word pushed in this cycle
+  logic       next_word;
+  logic       next_config;
+  logic [3:0] next_size;
+  logic [3:0] next_count;
+  logic       next_marker;
+  logic       next_stall;
+
+  assign next_word   = (skid_left != 2'd0) & ~hunt_next & (in_sector_next | ~next_head.cfg);
+  assign next_config = (skid_left != 2'd0) & ~in_sector_next & next_head.cfg;
+  assign next_size   = limit_size(next_head.data[7:4]);
+  assign next_count  = limit_count(next_head.data[11:8]);
+  assign next_marker = next_head.data[12] | (next_size != cfg_size_next) | (next_count != cfg_count_next);
+
+  // The packer's stall leaves room for the beat decided now, and the beat after a marker waits for its flush
+  assign next_stall = pack_stall | (advance & pack_marker);
+
+  // Decide the next beat, sector words first
+  logic data_d;
+  logic marker_d;
+  logic drain_d;
+
+  assign data_d   = next_word & ~next_stall;
+  assign marker_d = next_config & next_marker & ~next_stall;
+  assign drain_d  = ~in_sector_next & (drain_next != '0) & ~next_word & ~(next_config & next_marker) & ~next_stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_q    <= 1'b0;
+      marker_q  <= 1'b0;
+      drain_q   <= 1'b0;
+      advance_q <= 1'b0;
+    end else begin
+      data_q    <= data_d;
+      marker_q  <= marker_d;
+      drain_q   <= drain_d;
+      advance_q <= data_d | marker_d | drain_d;
+    end
+  end
 
   // Configuration registers
   logic config_clk;
@@ -275,11 +354,14 @@ module cp_ingress
   end
 
   // Enter on the last word of a slipped sector, leave on a configuration word or a dropped sec_last
+  assign hunt_next = (last_word | config_take | (drop & head.last)) ? (last_word & bad_seen & ~head.last & slip_repeat)
+                                                                     : hunt;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hunt <= 1'b0;
-    end else if (last_word | config_take | (drop & head.last)) begin
-      hunt <= last_word & bad_seen & ~head.last & slip_repeat;
+    end else begin
+      hunt <= hunt_next;
     end
   end
 
@@ -311,13 +393,21 @@ module cp_ingress
   end
 
   // Drain count
+  always_comb begin
+    if (last_word | marker_beat) begin
+      drain_next = DRAIN_BITS'(CP_DRAIN_BEATS);
+    end else if (drain_beat) begin
+      drain_next = drain_left - DRAIN_BITS'(1);
+    end else begin
+      drain_next = drain_left;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_left <= '0;
-    end else if (last_word | marker_beat) begin
-      drain_left <= DRAIN_BITS'(CP_DRAIN_BEATS);
-    end else if (drain_beat) begin
-      drain_left <= drain_left - DRAIN_BITS'(1);
+    end else begin
+      drain_left <= drain_next;
     end
   end
 

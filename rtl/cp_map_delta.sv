@@ -3,6 +3,7 @@
 module cp_map_delta (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        rec_valid,
   input  logic [95:0] rec_data,
   output logic        map_valid,
@@ -24,8 +25,8 @@ module cp_map_delta (
     end
   end
 
-  // Drop the pulse as soon as reset asserts
-  assign map_valid = record_valid & rst_n;
+  // Drop the pulse as soon as reset asserts, from the port's own copy of the synchronizer
+  assign map_valid = record_valid & port_rst_n;
   assign map_data  = record_data;
 
 endmodule

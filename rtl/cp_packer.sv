@@ -17,6 +17,7 @@ module cp_packer (
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                  pack_stall,
+  output logic                  pack_marker,
 
   output logic                  fifo_wr_en,
   output logic [63:0]           fifo_wr_data,
@@ -27,7 +28,10 @@ module cp_packer (
   output logic [95:0]           rec_data
 );
 
-  localparam int QUEUE_WORDS = 4;
+  // The ingress decides each beat a cycle ahead from pack_stall, so the queue keeps room for the beat already
+  // decided and one more, two words each
+  localparam int QUEUE_WORDS = 6;
+  localparam int BEAT_WORDS  = 2;
 
   // Running position: unit, word in unit, bits in the open word
   logic [63:0] partial;
@@ -40,9 +44,11 @@ module cp_packer (
   // Word queue in front of the unit FIFO
   logic [63:0] queue_data [QUEUE_WORDS];
   logic        queue_last [QUEUE_WORDS];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
   logic [2:0]  queue_count;
+  logic [2:0]  tail_plus1;
+  logic [2:0]  tail_plus2;
 
   logic beat;
   logic unit_open;
@@ -191,8 +197,8 @@ module cp_packer (
     logic write_high;
     logic entry_clk;
 
-    assign write_low  = (push_count != 2'd0) & (queue_tail == 2'(i));
-    assign write_high = (push_count == 2'd2) & (queue_tail + 2'd1 == 2'(i));
+    assign write_low  = (push_count != 2'd0) & (queue_tail == 3'(i));
+    assign write_high = (push_count == 2'd2) & (tail_plus1 == 3'(i));
 
     cp_clock_gate u_gate_entry (
       .clk         (clk),
@@ -222,30 +228,48 @@ module cp_packer (
     assign queue_last[i] = entry_last;
   end
 
+  // Step the queue pointers modulo the queue length
+  assign tail_plus1 = (queue_tail == 3'(QUEUE_WORDS - 1)) ? 3'd0 : queue_tail + 3'd1;
+  assign tail_plus2 = (tail_plus1 == 3'(QUEUE_WORDS - 1)) ? 3'd0 : tail_plus1 + 3'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
     end else begin
-      queue_head  <= queue_head + 2'(pop);
-      queue_tail  <= queue_tail + push_count;
+      if (pop) begin
+        queue_head <= (queue_head == 3'(QUEUE_WORDS - 1)) ? 3'd0 : queue_head + 3'd1;
+      end
+      case (push_count)
+        2'd1:    queue_tail <= tail_plus1;
+        2'd2:    queue_tail <= tail_plus2;
+        default: queue_tail <= queue_tail;
+      endcase
       queue_count <= count_next;
     end
   end
 
   assign fifo_wr_en   = pop;
-  assign fifo_wr_data = queue_data[queue_head];
-  assign fifo_wr_last = queue_last[queue_head];
+  // Read the queue at its head; indexes 6 and 7 never occur and read entry 0
+  logic [2:0] read_index;
 
-  // Stall before a beat could overrun the queue, and for the whole flush
+  assign read_index   = (queue_head < 3'(QUEUE_WORDS)) ? queue_head : 3'd0;
+  assign fifo_wr_data = queue_data[read_index];
+  assign fifo_wr_last = queue_last[read_index];
+
+  // Stall before two more beats could overrun the queue, and for the whole flush
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pack_stall <= 1'b0;
     end else begin
-      pack_stall <= flush_next | (count_next > 3'(QUEUE_WORDS - 2));
+      pack_stall <= flush_next | (count_next > 3'(QUEUE_WORDS - 2 * BEAT_WORDS));
     end
   end
+
+  // A marker at the packer may start a flush in its beat, which pack_stall shows a cycle too late for the
+  // ingress, so the ingress holds back the beat after it
+  assign pack_marker = enc_valid & enc_marker;
 
   // Where the sector starts
   logic        start_clk;

@@ -34,9 +34,11 @@ def read_design(path, source_root):
             raise Undecided(f"{name}, named by {path}, is missing")
     if not files or not design["bench"]["plusargs"]:
         raise Undecided(f"{path} names no files or no bench runs")
+    # Run at the first clock's period, as the sign-off bench does
+    period = design["clocks"][0]["period_ns"]
     runs = []
     for plusargs in design["bench"]["plusargs"]:
-        words = plusargs.split()
+        words = plusargs.split() + [f"+period_ns={period}"]
         test = dict(word[1:].split("=", 1) for word in words if word.startswith("+") and "=" in word)
         name = test.get("test", "?") + (f"_{test['seed']}" if "seed" in test else "")
         runs.append((name, words))

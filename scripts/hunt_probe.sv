@@ -26,13 +26,15 @@ module hunt_probe;
   end
 
   // Count the cycles in which a sector's first early sec_last waits for a stalled packer at the head of the
-  // skid buffer, the longest wait included
+  // skid buffer with no beat, the longest wait included
   int   early_waits = 0;
   int   early_run = 0;
   int   early_longest = 0;
 
   always @(posedge coronet_pua_tb.dut.u_ingress.clk) begin
-    if (coronet_pua_tb.dut.u_ingress.head_word === 1'b1 && coronet_pua_tb.dut.u_ingress.head.last === 1'b1
+    if (coronet_pua_tb.dut.u_ingress.skid_count !== 2'd0 && coronet_pua_tb.dut.u_ingress.hunt === 1'b0
+        && (coronet_pua_tb.dut.u_ingress.in_sector === 1'b1 || coronet_pua_tb.dut.u_ingress.head.cfg === 1'b0)
+        && coronet_pua_tb.dut.u_ingress.data_beat === 1'b0 && coronet_pua_tb.dut.u_ingress.head.last === 1'b1
         && coronet_pua_tb.dut.u_ingress.word_index !== 10'd1023
         && (coronet_pua_tb.dut.u_ingress.in_sector & coronet_pua_tb.dut.u_ingress.bad_seen) === 1'b0
         && coronet_pua_tb.dut.u_ingress.pack_stall === 1'b1) begin

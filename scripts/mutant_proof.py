@@ -177,7 +177,7 @@ def read_netlists(files, copies, module, out, timeout):
     netlist = os.path.join(out, "copies.json")
     tops = " ".join(f"--top {module}_fv_{suffix}" for suffix in (COPY_A, COPY_B))
     sources = " ".join(shlex.quote(path) for path in files + [cells] + list(copies))
-    script = f"read_slang {sources} {tops}; write_json {shlex.quote(netlist)}"
+    script = f"read_slang {sources} {tops}; opt_clean; write_json {shlex.quote(netlist)}"
     log = os.path.join(out, "copies.log")
     if os.path.exists(netlist):
         os.remove(netlist)
@@ -195,11 +195,17 @@ def read_netlists(files, copies, module, out, timeout):
         for cell in body["cells"].values():
             if cell["type"] in STATE_CELLS:
                 state.update(bit for bit in cell["connections"]["Q"] if isinstance(bit, int))
+        # A register that drives an output port as it is gets claimed as that output (opt_clean joins their names)
+        output_bits = {tuple(info["bits"]) for info in body["ports"].values() if info["direction"] == "output"}
+        # Claim each register once, under the first of its names
         registers = {}
-        for wire, info in body["netnames"].items():
+        claimed = set(output_bits)
+        for wire, info in sorted(body["netnames"].items()):
             bits = info["bits"]
-            if not info.get("hide_name") and bits and all(bit in state for bit in bits):
+            if not info.get("hide_name") and bits and all(bit in state for bit in bits) \
+                    and tuple(bits) not in claimed:
                 registers[wire] = len(bits)
+                claimed.add(tuple(bits))
         result[suffix] = (ports, registers)
     return result
 

@@ -221,6 +221,26 @@ class Segment:
             kind = self.take(value, last, cfg, lba if word == 0 else None)
         return self.block.sectors[-1][2] if kind in ('sector', 'hunt') else None
 
+    def split_sector(self, data, lba, breaks, gap=1):
+        """One sector in step, sent as packets that break before each word of breaks, with gap idle cycles
+        before each break. Every packet but the last ends without sec_last, so the block counts them as one
+        sector with sec_last on word 1,023 alone, and each gap lies inside that sector.
+
+        Returns the sector's record."""
+        records = len(self.block.records)
+        starts = [0] + sorted(breaks)
+        if len(set(starts)) != len(starts) or not 0 < starts[1] or starts[-1] >= model.SECTOR_WORDS:
+            raise SystemExit('breaks %s do not lie inside a sector' % (breaks,))
+        for index, start in enumerate(starts):
+            end = starts[index + 1] if index + 1 < len(starts) else model.SECTOR_WORDS
+            record = self.sector(data, lba, gap=gap if start else 0, start=start, omit=model.SECTOR_WORDS - end,
+                                 missing_last=int(end < model.SECTOR_WORDS))
+        if record is None or len(self.block.records) != records + 1 or self.block.records[-1] != record:
+            raise SystemExit('a sector sent as packets that break before words %s gives no record' % (breaks,))
+        if record & (1 << 40) - 1 != lba:
+            raise SystemExit('a sector sent as packets that break before words %s lost its LBA' % (breaks,))
+        return record
+
     def take(self, value, last, cfg, lba):
         """Frame one word through the model, with None for a flag or LBA that the testbench drives at random."""
         block = self.block
@@ -559,6 +579,23 @@ def identical(rng):
     segment.sector(text, rng.getrandbits(40), gap=200)
     segment.sector(zero_sector(), rng.getrandbits(40), bubbles=1)
     segment.config(config_word(size=1, count=4, flush=1))
+
+    # One idle cycle inside a sector in step, before a word of each phase (word index mod 4 of 0, 1, 2 and
+    # 3), with every other word taken back to back. The source sends each sector as packets that break
+    # before those words, so each gap sits at a fixed word; the testbench logs the end of each packet.
+    records = len(segment.block.records)
+    phases = set()
+    for breaks in ([512], [257], [770], [3], [1, 2, 1021, 1022, 1023]):
+        segment.split_sector(text_sector(rng), rng.getrandbits(40), breaks)
+        phases.update(word % 4 for word in breaks)
+    if phases != {0, 1, 2, 3}:
+        raise SystemExit('identical: gaps inside a sector miss word phases %s' % sorted({0, 1, 2, 3} - phases))
+
+    # one idle cycle right after word 1,023, before the next sector's word 0
+    segment.sector(text_sector(rng), rng.getrandbits(40), gap=1)
+    segment.sector(text_sector(rng), rng.getrandbits(40))
+    expect_records(segment, records + 7, 'identical: one-cycle gaps')
+    segment.config(config_word(size=1, count=4, flush=1))
     return case
 
 
@@ -812,11 +849,12 @@ def backpressure(rng):
 
     # Two flag errors at different indexes, with unit_ready held low from 400 words ahead of the second
     # sector to its end. The packer then stalls at about every eleventh word, and the second sector's early
-    # sec_last on word 731 is one that waits, as the hunt probe counts. No hunt starts.
+    # sec_last on word 770 is one that waits, as the hunt probe counts, at a core period of 1.000 ns and of
+    # 1.111 ns. No hunt starts.
     hunts = len(segment.hunts)
     start = segment.words
-    segment.sector(random_sector(rng), rng.getrandbits(40), early_last=730, missing_last=1)
-    segment.sector(random_sector(rng), rng.getrandbits(40), early_last=731, missing_last=1)
+    segment.sector(random_sector(rng), rng.getrandbits(40), early_last=769, missing_last=1)
+    segment.sector(random_sector(rng), rng.getrandbits(40), early_last=770, missing_last=1)
     segment.hold_unit_ready(start + model.SECTOR_WORDS - 400, start + 2 * model.SECTOR_WORDS - 1)
     segment.sector(random_sector(rng), rng.getrandbits(40))
     segment.sector(text_sector(rng), rng.getrandbits(40))
@@ -972,6 +1010,29 @@ def reset(rng):
     segment.sector(text_sector(rng), rng.getrandbits(40))
     segment.sector(zero_sector(), rng.getrandbits(40))
     segment.sector(random_sector(rng), rng.getrandbits(40))
+    segment.config(config_word(size=1, count=2, flush=1))
+
+    # At full rate with unit_ready high and no idle cycle anywhere: the slip of 500 words, whose hunt ends on
+    # D's word 1,023 with E's word 0 offered in the next cycle, then a configuration word right after word
+    # 1,023 of a sector in step, and a second slip with a configuration word right after the word 1,023
+    # that ends its hunt
+    records = len(segment.block.records)
+    hunts = len(segment.hunts)
+    segment.sector(text_sector(rng), rng.getrandbits(40))
+    slip(segment, rng, 500)
+    segment.sector(text_sector(rng), rng.getrandbits(40))
+    segment.config(config_word(depth=2, size=1, count=2))
+    segment.sector(text_sector(rng), rng.getrandbits(40))
+    slip(segment, rng, 500)
+    segment.config(config_word(depth=3, size=1, count=2))
+    segment.sector(text_sector(rng), rng.getrandbits(40))
+    segment.sector(random_sector(rng), rng.getrandbits(40))
+    expect_hunts(segment, hunts + 2, 'reset: slips at full rate')
+    if any(end is None for _, end, _ in segment.hunts[hunts:]):
+        raise SystemExit('reset: a slip at full rate leaves the block in the hunt')
+    expect_records(segment, records + 5, 'reset: slips at full rate')
+    if any(p['gap'] or p.get('bubbles') for p in segment.packets):
+        raise SystemExit('reset: the traffic after the last reset has an idle cycle')
     segment.config(config_word(size=1, count=2, flush=1))
     return case
 
