@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Mutant of the ingress against the patched ingress with eqcheck, from reset
+# Mutant of the ingress against the ingress with eqcheck, from reset
 set -euo pipefail
 
 usage() {
