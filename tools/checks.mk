@@ -17,10 +17,10 @@ simulate_gates = $(SIMULATOR) sim --threads $(SIMULATOR_THREADS) --seed 1 -nospe
 # Equivalence checker, with its reference and job file
 EQUIVALENCE_RUN = tools/equivalence.sh
 
-# Bench runs of the patched design with the hunt probe as a second top module, one thread a run and eight runs
+# Bench runs of the design with the hunt probe as a second top module, one thread a run and eight runs
 # side by side; the check script adds the file list and the run's plusargs
 BENCH_SIMULATE = $(SIMULATOR) sim --threads 1 --seed 1 --timescale 1ns/1ps --top coronet_pua_tb --top hunt_probe
 BENCH_JOBS := 8
 
-# Proof that a surviving mutant of the ingress equals the patched ingress from reset
+# Proof that a surviving mutant of the ingress equals the ingress from reset
 MUTANT_PROOF_RESET := tools/mutant_equivalence.sh

@@ -51,7 +51,7 @@ mkdir -p "$work/in" "$work/mutant"
 python3 scripts/hunt_mutants.py apply --source "$source_dir" --mutants "$mutants" --name "$name" \
     --out "$work/mutant" || fail "can't run: the mutant was not applied"
 
-# Reference from the patched ingress, and a netlist of the mutant
+# Reference from the ingress, and a netlist of the mutant
 echo "mutant_equivalence: $name, reference from $rtl/cp_ingress.sv"
 gatesyn ref --threads 4 --top cp_ingress $(printf -- '--lib %s ' "${libraries[@]}") \
     --findings "$work/in/findings.txt" -o "$work/in/reference.v" \
@@ -97,4 +97,4 @@ verdict=$(grep -E 'Verdict' "$work/run.log" | tail -1 | sed -e 's/^.*Verdict: //
 if [ "$status" -ne 0 ]; then
     fail "eqcheck exit $status: ${verdict:-no verdict, see $work/run.log}"
 fi
-echo "mutant_equivalence: PASS $name equals the patched ingress from reset: $verdict"
+echo "mutant_equivalence: PASS $name equals the ingress from reset: $verdict"
