@@ -25,7 +25,8 @@ CTS_SCRIPTS := flow/cts.tcl flow/clock_trunk.tcl flow/port_buffers.tcl $(LATE_CO
 ROUTE_SCRIPTS := flow/route.tcl flow/clock_trunk.tcl flow/port_buffers.tcl $(LATE_COMMON) $(ROUTE_HOOK)
 FINISH_SCRIPTS := flow/finish.tcl flow/clock_layers.py $(LATE_COMMON)
 VIEW_SCRIPTS := flow/abstract.tcl flow/timing_model.tcl flow/corners.tcl flow/extract.tcl flow/abstract_tracks.py
-ECO_SCRIPTS := flow/eco.tcl flow/clock_trunk.tcl flow/port_buffers.tcl $(LATE_COMMON) $(ROUTE_HOOK)
+ECO_SCRIPTS := flow/eco.tcl flow/trunk_reroute.tcl flow/clock_trunk.tcl flow/port_buffers.tcl $(LATE_COMMON) \
+    $(ROUTE_HOOK) scripts/check_layout_rules.py scripts/layout_reader.py
 GDS_INPUTS := flow/gds.py flow/settings.tcl $(MACRO_VIEWS)
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage reruns on new content, not dates
@@ -188,8 +189,15 @@ eco: $(BUILD)/eco/coronet_pua.gds
 $(BUILD)/eco/inputs.sha256: $(BUILD)/final/coronet_pua.def FORCE
 	$(call stamp,$< $(FLOW_COMMON) $(ECO_SCRIPTS),$(TOOL_VERSIONS))
 
+# Trunk nets whose wire below M5 runs beyond pin access are routed once more in the finished layout
+TRUNK_FAULTS := sed -n 's/^  \([^ :]*\): \(patch\|wire\|via\) on M[0-9].* outside pin access$$/\1/p'
 $(BUILD)/eco/coronet_pua.def: $(BUILD)/eco/inputs.sha256
 	FLOW_OUT=$(BUILD) $(ROUTE_ENV) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
+	python3 scripts/check_layout_rules.py --def $@ --settings flow/settings.tcl --sdc constraints/func.sdc \
+	    > $(BUILD)/eco/layout_rules.txt; grep -E '^layout_rules: (PASS|FAIL)' $(BUILD)/eco/layout_rules.txt
+	nets="$$($(TRUNK_FAULTS) $(BUILD)/eco/layout_rules.txt | sort -u | tr '\n' ' ')"; \
+	    if [ -n "$$nets" ]; then TRUNK_NETS="$$nets" FLOW_OUT=$(BUILD) $(ROUTE_ENV) $(LAYOUT_RUN) \
+	        flow/trunk_reroute.tcl 2>&1 | tee $(BUILD)/trunk_reroute.log; fi
 	python3 flow/clock_layers.py --settings flow/settings.tcl --def $@ --report $(BUILD)/eco/clock_layers.txt
 	cat $(BUILD)/eco/timing.txt
 

@@ -38,17 +38,15 @@ module coronet_pua
   assign scan_out = '0;
 
   // Either reset pin resets both domains
-  logic       reset_pins_n;
-  logic       core_rst_n;
-  logic       unit_rst_n;
-  logic [1:0] core_port_rst_n;
+  logic reset_pins_n;
+  logic core_rst_n;
+  logic unit_rst_n;
+  logic core_port_rst_n;
 
   assign reset_pins_n = rst_core_n & rst_unit_n;
 
-  // One port gate copy for sec_ready and one for map_valid
-  cp_reset_sync #(
-    .PORT_COPIES (2)
-  ) u_core_reset (
+  // The core reset's port branch closes sec_ready and map_valid
+  cp_reset_sync u_core_reset (
     .clk        (clk_core),
     .rst_a_n    (reset_pins_n),
     .scan_mode  (scan_mode),
@@ -96,7 +94,7 @@ module coronet_pua
   ) u_ingress (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .port_rst_n    (core_port_rst_n[0]),
+    .port_rst_n    (core_port_rst_n),
     .scan_en       (scan_en),
     .sec_valid     (sec_valid),
     .sec_ready     (sec_ready),
@@ -286,7 +284,7 @@ module coronet_pua
   cp_map_delta u_map (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .port_rst_n (core_port_rst_n[1]),
+    .port_rst_n (core_port_rst_n),
     .rec_valid  (rec_valid),
     .rec_data   (rec_data),
     .map_valid  (map_valid),

@@ -1,13 +1,11 @@
 // Reset synchronizer
 
-module cp_reset_sync #(
-  parameter int PORT_COPIES = 0
-) (
+module cp_reset_sync (
   input  logic clk,
   input  logic rst_a_n,
   input  logic scan_mode,
   output logic rst_n_out,
-  output logic [(PORT_COPIES > 0 ? PORT_COPIES : 1)-1:0] port_rst_n
+  output logic port_rst_n
 );
 
   logic reset_stage1;
@@ -24,27 +22,13 @@ module cp_reset_sync #(
     end
   end
 
-  // Take the reset straight from the pins in scan mode
+  // Take the reset straight from the pins in scan mode. This multiplexer alone drives the reset tree.
   assign rst_n_out = scan_mode ? rst_a_n : reset_stage2;
 
-  // Copies of the second stage for the port gates alone, so that their path from the pins skips the reset tree.
-  // Each releases on the same edge as reset_stage2. In scan mode the pins clear the copies at once, so ORing the
-  // pins in gives the pins' value, as the multiplexer above does; in functional mode the term is a constant 0,
-  // which keeps the pins' path through it out of the port timing.
-  if (PORT_COPIES > 0) begin : g_port
-    logic [PORT_COPIES-1:0] port_stage2;
-
-    always_ff @(posedge clk or negedge rst_a_n) begin
-      if (!rst_a_n) begin
-        port_stage2 <= '0;
-      end else begin
-        port_stage2 <= {PORT_COPIES{reset_stage1}};
-      end
-    end
-
-    assign port_rst_n = port_stage2 | {PORT_COPIES{scan_mode & rst_a_n}};
-  end else begin : g_no_port
-    assign port_rst_n = rst_n_out;
-  end
+  // Give the port gates their own branch of the second stage, ahead of the reset tree, so that their path from
+  // the pins stays short. In scan mode the pins clear reset_stage2 at once, so ORing the pins in gives the
+  // pins' value, as the multiplexer does; in functional mode the term is a constant 0, which keeps the pins'
+  // bypass out of the port timing.
+  assign port_rst_n = reset_stage2 | (scan_mode & rst_a_n);
 
 endmodule
