@@ -208,14 +208,19 @@ $(BUILD)/eco/coronet_pua.gds: $(BUILD)/eco/coronet_pua.def $(GDS_INPUTS)
 # and the project's own checks
 SIGNOFF_FLAGS ?=
 signoff: eco views
-	signoff run signoff/coronet_pua_1ghz.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/coronet_pua.toml $(SIGNOFF_FLAGS)
-	$(MAKE) checks
+	status=0; \
+	    signoff run signoff/coronet_pua_1ghz.toml $(SIGNOFF_FLAGS) || status=1; \
+	    signoff run signoff/coronet_pua.toml $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) checks || status=1; \
+	    if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the verdicts and checks above"; fi; \
+	    exit $$status
 
 # The same with the release bars, under which nothing may be open, then release 1.1 rebuilt from its commit
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) release-1.1
+	status=0; \
+	    $(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	    $(MAKE) release-1.1 || status=1; \
+	    exit $$status
 
 # An earlier release, rebuilt and signed off in a clone of its commit by that commit's own make release
 RELEASE_1_1_COMMIT := b6d108f7f5d257cceeb9dde33e27a81727b26fb7
@@ -268,8 +273,8 @@ $(BUILD)/eco/coronet_pua_units.png: $(BUILD)/eco/coronet_pua.def scripts/cell_un
 	$(PYTHON_EXE) scripts/unit_picture.py --def $< --lef $(UNIT_LEFS) --units $(@:.png=.csv) --out $@ 2>&1 \
 	    | tee -a $(BUILD)/unit-picture.log
 
-# Worst paths of the sign-off run by unit, and the two one-cycle loops with its parasitics
-SIGNOFF_OUT := build/signoff/coronet_pua
+# Worst paths of the 1 GHz sign-off run by unit, and the two one-cycle loops with its parasitics at 1.000 ns
+SIGNOFF_OUT := build/signoff/coronet_pua_1ghz
 worst-paths: $(BUILD)/eco/coronet_pua_units.png
 	rm -rf $(BUILD)/loops
 	LOOP_DB=$(BUILD)/eco/coronet_pua.odb LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef LOOP_OUT=$(BUILD)/loops \

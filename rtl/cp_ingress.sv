@@ -140,16 +140,21 @@ module cp_ingress
   end
 
   // Read the skid at the head now and after the pop; index 3 never occurs and reads entry 0
-  function automatic skid_entry_t skid_read(input logic [1:0] index);
-    case (index)
-      2'd1:    return entries[1];
-      2'd2:    return entries[2];
-      default: return entries[0];
+  always_comb begin
+    case (skid_head)
+      2'd1:    head = entries[1];
+      2'd2:    head = entries[2];
+      default: head = entries[0];
     endcase
-  endfunction
+  end
 
-  assign head      = skid_read(skid_head);
-  assign next_head = skid_read(skid_head_next);
+  always_comb begin
+    case (skid_head_next)
+      2'd1:    next_head = entries[1];
+      2'd2:    next_head = entries[2];
+      default: next_head = entries[0];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -241,22 +241,25 @@ module cp_packer (
       if (pop) begin
         queue_head <= (queue_head == 3'(QUEUE_WORDS - 1)) ? 3'd0 : queue_head + 3'd1;
       end
-      case (push_count)
-        2'd1:    queue_tail <= tail_plus1;
-        2'd2:    queue_tail <= tail_plus2;
-        default: queue_tail <= queue_tail;
-      endcase
+      if (push_count != 2'd0) begin
+        queue_tail <= push_count[1] ? tail_plus2 : tail_plus1;
+      end
       queue_count <= count_next;
     end
   end
 
   assign fifo_wr_en   = pop;
   // Read the queue at its head; indexes 6 and 7 never occur and read entry 0
-  logic [2:0] read_index;
-
-  assign read_index   = (queue_head < 3'(QUEUE_WORDS)) ? queue_head : 3'd0;
-  assign fifo_wr_data = queue_data[read_index];
-  assign fifo_wr_last = queue_last[read_index];
+  always_comb begin
+    fifo_wr_data = queue_data[0];
+    fifo_wr_last = queue_last[0];
+    for (int i = 1; i < QUEUE_WORDS; i++) begin
+      if (queue_head == 3'(i)) begin
+        fifo_wr_data = queue_data[i];
+        fifo_wr_last = queue_last[i];
+      end
+    end
+  end
 
   // Stall before two more beats could overrun the queue, and for the whole flush
   always_ff @(posedge clk) begin

@@ -16,10 +16,6 @@ from flowlib import read_settings  # noqa: E402
 TARGETS = {
     "utilization": 0.50,
     "aspect_ratio": 5.0,
-    "die": (324.972, 66.960),
-    # the outline was sized at 50% for release 1.0; later logic in the fixed outline may raise the starting
-    # utilization by this much at most before the outline is reopened
-    "utilization_rise": 0.02,
     "signal_layer_top": "M7",
     "reserved_layers": ["M6", "M7"],
     "reserved_every": 4,
@@ -27,6 +23,9 @@ TARGETS = {
     "padding_signal_pins": 5,
     "scan_chains": 16,
 }
+# Outline fixed at RTL freeze. It was sized at 50% for release 1.0, and later logic in it may raise the starting
+# utilization by this much at most before the outline is reopened.
+OUTLINE = {"die": (324.972, 66.960), "utilization_rise": 0.02}
 PIN_SIDES = [
     ("sec_*", "west"), ("map_*", "north"), ("unit_*", "east"), ("clk_unit", "east"), ("rst_unit_n", "east"),
     ("clk_core", "south"), ("rst_core_n", "south"), ("scan_*", "south"),
@@ -198,10 +197,10 @@ def main():
     check.expect(abs(die[2] - plan["die"][2]) < 0.01 and abs(die[3] - plan["die"][3]) < 0.01, "the die differs from the plan")
     check.expect(abs(core_width / core_height - TARGETS["aspect_ratio"]) < 0.25,
                  f"core aspect ratio {core_width / core_height:.2f}")
-    check.expect(abs(die[2] - TARGETS["die"][0]) < 0.001 and abs(die[3] - TARGETS["die"][1]) < 0.001,
+    check.expect(abs(die[2] - OUTLINE["die"][0]) < 0.001 and abs(die[3] - OUTLINE["die"][1]) < 0.001,
                  f"the die is {die[2]:.3f} x {die[3]:.3f} um, not the fixed outline")
     print(f"  starting utilization {plan['utilization']:.4f} of the fixed outline")
-    check.expect(TARGETS["utilization"] <= plan["utilization"] <= TARGETS["utilization"] + TARGETS["utilization_rise"],
+    check.expect(TARGETS["utilization"] <= plan["utilization"] <= TARGETS["utilization"] + OUTLINE["utilization_rise"],
                  f"starting utilization {plan['utilization']:.3f} of the fixed outline")
     physical = ("TAPCELL", "FILLER", "DECAP")
     cell_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in components.values()

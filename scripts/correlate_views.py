@@ -455,7 +455,7 @@ def widest_port(key, model_ports, signoff_ports):
 
 # Known differences
 
-def reset_exception(context, corner, model_row, difference):
+def reset_exception(context, corner, model_row, signoff_row, difference):
     """The reset pins' limit ignores clock latency, which no check arc of a model can do."""
     clock = model_row.get("clock")
     low, high = context["insertion"].get((corner, clock), (None, None))
@@ -466,17 +466,28 @@ def reset_exception(context, corner, model_row, difference):
             f"({difference:.1f} ps, within {clock}'s {low:.1f} to {high:.1f} ps)")
 
 
+def blocked_endpoint(context, corner, model_row, signoff_row, difference):
+    """A reset pin's path that ends inside the block, at a gate pin where case analysis stops it."""
+    end = signoff_row["end"]
+    if signoff_row["role"] != "setup" or "/" not in end or "$_DFF" in end or difference <= 0:
+        return None
+    return (f"sign-off's worst row ends at {end}, a gate input where the functional mode's case analysis stops the "
+            f"reset pins' path and no register checks it; a model has no such endpoint, so its worst row is the "
+            f"recovery check ({difference:.1f} ps more slack)")
+
+
 # Differences over the tolerance that are understood: (group, figure, corners, test). A test gives the reason when
 # the difference fits it, and a row over the tolerance with no reason fails the run.
 EXPLAINED = (
     ("resets", "recovery", ("SS", "FF"), reset_exception),
+    ("resets", "recovery", ("SS", "FF"), blocked_endpoint),
 )
 
 
-def explanation(context, group, figure, corner, model_row, difference):
+def explanation(context, group, figure, corner, model_row, signoff_row, difference):
     for known_group, known_figure, corners, test in EXPLAINED:
         if (known_group, known_figure) == (group, figure) and corner in corners:
-            reason = test(context, corner, model_row, difference)
+            reason = test(context, corner, model_row, signoff_row, difference)
             if reason:
                 return reason
     return None
@@ -692,7 +703,7 @@ def main():
                 difference_text = f"{difference:+7.1f}"
             verdict = "yes" if within else "no"
             if not within:
-                reason = explanation(context, group, figure, corner, model_row, difference) \
+                reason = explanation(context, group, figure, corner, model_row, signoff_row, difference) \
                     if model_row and signoff_row else None
                 if reason:
                     notes.append(f"{group}, {figure}, {corner}: {reason}")

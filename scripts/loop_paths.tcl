@@ -27,13 +27,14 @@ proc registers {pattern} {
     return [get_cells $names]
 }
 
-# Report the worst path around each loop and the worst path into its registers
+# Report the worst path around each loop and the worst path into its registers; a bank's loop includes the
+# way offsets and compares that the lookup stage takes from the forwarding multiplexer
 set loops {
     packer_offset {^u_packer\.bit_fill\[}
-    head_bank0 {^u_bank\[0\]\.u_head\.upd_bucket\[}
-    head_bank1 {^u_bank\[1\]\.u_head\.upd_bucket\[}
-    head_bank2 {^u_bank\[2\]\.u_head\.upd_bucket\[}
-    head_bank3 {^u_bank\[3\]\.u_head\.upd_bucket\[}
+    head_bank0 {^u_bank\[0\]\.u_head\.upd_(bucket|offset|before|far)\[}
+    head_bank1 {^u_bank\[1\]\.u_head\.upd_(bucket|offset|before|far)\[}
+    head_bank2 {^u_bank\[2\]\.u_head\.upd_(bucket|offset|before|far)\[}
+    head_bank3 {^u_bank\[3\]\.u_head\.upd_(bucket|offset|before|far)\[}
 }
 foreach {name pattern} $loops {
     set cells [registers $pattern]

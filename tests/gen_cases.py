@@ -145,6 +145,90 @@ def row_end_sector(rng, phases):
     return bytes(data)
 
 
+def short_row_sector(rng, phases):
+    """Random sector with far candidates on lane 3 whose row holds fewer than four of their bytes.
+
+    Each candidate's four bytes equal its position's, so the bank offers it, and those of them that lie past
+    the row end are zero, as is the fill that a row read shifts in. The model takes no match there, because
+    the row cannot verify the four-byte minimum, so a lane that compares a byte past the row end finds one."""
+    data = bytearray(random_sector(rng))
+    planted = []
+    used = []
+    for phase in phases:
+        inside = 16 - phase
+        for _ in range(400):
+            source = 16 * rng.randrange(2, 230) + phase
+            target = source + rng.randrange(40, 300)
+            target += (3 - target) % 4
+            span = (source - 4, target + 8)
+            if target + 8 >= model.SECTOR_BYTES:
+                continue
+            if any(span[0] < end and start < span[1] for start, end in used):
+                continue
+
+            # plant the window, and keep it only if the model takes no match at any planted position
+            trial = bytearray(data)
+            trial[source + inside:source + 4] = bytes(4 - inside)
+            trial[target:target + 4] = trial[source:source + 4]
+            starts = token_starts(bytes(trial))
+            wanted = planted + [target]
+            if all(starts.get(p, ('lit',))[0] == 'lit' for p in wanted):
+                data = trial
+                planted = wanted
+                used.append(span)
+                break
+        else:
+            raise SystemExit('no place for a short-row candidate of phase %d' % phase)
+    return bytes(data)
+
+
+def stream_bits(data):
+    """Bits of a sector's token stream before its byte padding."""
+    candidate, _ = model.find_candidates(data, WAYS, WAYS)
+    matches, _ = model.find_matches(data, candidate, 1)
+    tokens = model.parse(matches)
+    bits = 0
+    index = 0
+    while index < len(tokens):
+        if tokens[index][0] == 'match':
+            bits += 25
+            index += 1
+            continue
+        run = 1
+        while run < model.RUN_CAP and index + run < len(tokens) and tokens[index + run][0] == 'lit':
+            run += 1
+        bits += 5 + 8 * run
+        index += run
+    return bits, tokens
+
+
+def queue_pair_sector(segment, rng, tail):
+    """Random sector whose last beat completes two packer words while the queue's tail is at the given entry.
+
+    A match that ends on byte 4,091 and a run of the last four bytes are encoded in the sector's last beat,
+    62 bits, and with the byte rounding they complete two words when 59 or more bits of a word are open. The
+    open bits and the count of words before that beat follow from the model's packer and the stream length."""
+    packer = segment.block.packer
+    open_bits = 8 * len(packer.word)
+    pushed = len(packer.words) - 1
+    for _ in range(4000):
+        # a repeat of random length in the middle moves the stream length over many words
+        data = bytearray(random_sector(rng))
+        middle = rng.randrange(0, 400)
+        data[2000:2000 + middle] = data[1000:1000 + middle]
+        length = rng.randrange(8, 40)
+        source = rng.randrange(100, 1000)
+        data[4092 - length:4092] = data[source:source + length]
+        bits, tokens = stream_bits(bytes(data))
+        ending = tokens[-5:]
+        if ending[0][0] != 'match' or [token[0] for token in ending[1:]] != ['lit'] * 4 or ending[1][1] != 4092:
+            continue
+        before = open_bits + bits - 62
+        if before % 64 >= 59 and (pushed + before // 64) % 6 == tail:
+            return bytes(data)
+    raise SystemExit('no sector completes two words with the queue tail at %d' % tail)
+
+
 def same_hash_words(rng):
     """Two different 4-byte values with the same bucket and tag."""
     first = rng.getrandbits(32).to_bytes(4, 'little')
@@ -553,6 +637,11 @@ def compressible(rng):
     segment.config(config_word(depth=1, size=1, count=2))
     segment.sector(sparse_sector(rng), rng.getrandbits(40))
     segment.sector(pattern_sector(rng, 40), rng.getrandbits(40))
+
+    # sectors whose last beat completes two packer words, with the queue's tail on entries 5, 4 and 3
+    segment.config(config_word(size=1, count=2))
+    for tail in (5, 4, 3):
+        segment.sector(queue_pair_sector(segment, rng, tail), rng.getrandbits(40))
     segment.config(config_word(size=1, count=2, flush=1))
     return case
 
@@ -634,6 +723,9 @@ def tail(rng):
 
     # far matches cut by the row end, with zero bytes behind them
     segment.sector(row_end_sector(rng, [12, 4, 5, 6, 7, 12, 12, 4]), rng.getrandbits(40))
+
+    # far candidates whose row holds only one to three of their bytes, with zero bytes behind them
+    segment.sector(short_row_sector(rng, [13, 14, 15, 13, 14, 15]), rng.getrandbits(40))
     segment.config(config_word(size=2, count=1, flush=1))
     return case
 
