@@ -16,7 +16,8 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 source flow/clock_trunk.tcl
 
-# Take up the listed nets' wires and route them in the finished layout, where their pins find other access
+# Take up the listed nets' wires and route them in the finished layout at the default width and spacing, where
+# the double spacing of the tree's rule no longer forces them down around the grid's stacks
 set reroute $::env(TRUNK_NETS)
 global_route -start_incremental
 foreach name $reroute {
@@ -25,6 +26,7 @@ foreach name $reroute {
         error "trunk reroute: $name is no trunk net of the layout"
     }
     odb::dbWire_destroy [$net getWire]
+    $net setNonDefaultRule NULL
 }
 global_route -end_incremental
 puts "trunk reroute: [llength $reroute] nets: $reroute"

@@ -25,10 +25,9 @@ module cp_reset_sync (
   // Take the reset straight from the pins in scan mode. This multiplexer alone drives the reset tree.
   assign rst_n_out = scan_mode ? rst_a_n : reset_stage2;
 
-  // Give the port gates their own branch of the second stage, ahead of the reset tree, so that their path from
-  // the pins stays short. In scan mode the pins clear reset_stage2 at once, so ORing the pins in gives the
-  // pins' value, as the multiplexer does; in functional mode the term is a constant 0, which keeps the pins'
-  // bypass out of the port timing.
-  assign port_rst_n = reset_stage2 | (scan_mode & rst_a_n);
+  // Close the port gates from the pins themselves and open them from the second stage, ahead of the reset tree.
+  // The timer does not follow a flop's asynchronous clear to its output, so the pins' path through the gate is
+  // the one that bounds the assertion. In scan mode the second stage is bypassed, as the multiplexer does.
+  assign port_rst_n = rst_a_n & (reset_stage2 | scan_mode);
 
 endmodule
