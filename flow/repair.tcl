@@ -5,7 +5,7 @@
 foreach value {0 1} {
     set_case_analysis $value [get_ports scan_en]
     set_case_analysis $value [get_ports scan_mode]
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
 }
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]

@@ -78,6 +78,9 @@ set clock_balance_tolerance 20
 set clock_delay_step 30
 set clock_balance_rounds 6
 set hold_margin 15
+# The reset bound to sec_ready closes within a few ps, and the flow's extraction reads it up to 9 ps better than
+# sign-off's, so setup repair after the tree aims 25 ps above zero
+set setup_margin 25
 set eco_hold_margin 5
 set port_buffer BUFx2_ASAP7_75t_L
 set clock_pin_access 0.5

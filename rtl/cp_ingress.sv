@@ -110,8 +110,10 @@ module cp_ingress
     return (index == 2'(SKID_WORDS - 1)) ? 2'd0 : index + 2'd1;
   endfunction
 
+  // The port closes from the reset pins, and the skid takes words by the synchronized reset, so that the pins
+  // reach no register or clock gate here but through the synchronizer
   assign sec_ready       = ready_q & port_rst_n;
-  assign push            = sec_valid & sec_ready;
+  assign push            = sec_valid & ready_q & rst_n;
   assign skid_count_next = skid_count + 2'(push) - 2'(pop);
   assign skid_left       = skid_count - 2'(pop);
   assign skid_head_next  = pop ? skid_step(skid_head) : skid_head;
