@@ -476,6 +476,21 @@ def blocked_endpoint(context, corner, model_row, signoff_row, difference):
             f"recovery check ({difference:.1f} ps more slack)")
 
 
+def unlisted_in_signoff(context, corner, group, figure, model_row):
+    """A port group that sign-off's report has no row for, because it keeps one path to each endpoint."""
+    rows, ports, clock_ports = context["signoff_rows"][corner]
+    side = "min" if figure in ("hold", "clock to output min") else "max"
+    ends = [row["end"] for row in rows if row["side"] == side]
+    if not ends or len(ends) != len(set(ends)):
+        return None
+    if any(classify(row, ports, clock_ports)[:2] == (group, figure) for row in rows
+           if row["side"] == side and classify(row, ports, clock_ports)):
+        return None
+    return (f"sign-off's report keeps the worst path to each of its {len(ends)} endpoints, and none of them starts "
+            f"in this group, so each endpoint that the group reaches has a worse {figure} path from elsewhere; the "
+            f"model's figure ({model_row['slack']:.1f} ps) is not compared")
+
+
 # Differences over the tolerance that are understood: (group, figure, corners, test). A test gives the reason when
 # the difference fits it, and a row over the tolerance with no reason fails the run.
 EXPLAINED = (
@@ -664,6 +679,7 @@ def main():
             clock_ports = {port for clock in environment["clocks"].values() for port in clock["ports"]}
             model_worst, model_ports = worst(model_rows, ports, clock_ports)
             signoff_worst, signoff_ports = worst(signoff_rows, ports, clock_ports)
+            context.setdefault("signoff_rows", {})[corner] = (signoff_rows, ports, clock_ports)
             report(f"correlation: {corner}: {len(model_rows)} model paths, {len(signoff_rows)} sign-off paths")
 
             # Take the clock pins' insertion from the model's clock tree tables at the pin's slew
@@ -703,8 +719,12 @@ def main():
                 difference_text = f"{difference:+7.1f}"
             verdict = "yes" if within else "no"
             if not within:
-                reason = explanation(context, group, figure, corner, model_row, signoff_row, difference) \
-                    if model_row and signoff_row else None
+                if model_row and signoff_row:
+                    reason = explanation(context, group, figure, corner, model_row, signoff_row, difference)
+                elif model_row:
+                    reason = unlisted_in_signoff(context, corner, group, figure, model_row)
+                else:
+                    reason = None
                 if reason:
                     notes.append(f"{group}, {figure}, {corner}: {reason}")
                     verdict = f"no, note {len(notes)}"
