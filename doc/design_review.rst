@@ -16,7 +16,10 @@ design (the RTL change, the stage's steps and the frozen table) before the
 patch was written, and E11 from the first proof of the patched netlist.
 Rows E12 to E14 are gaps in the ECO's test cases, found by the first run of
 the hunt mutants (``make check-hunt-mutants``) on release 1.1. The RTL was
-right in each, and only the cases changed.
+right in each, and only the cases changed. The review of release 2.0, the
+1 GHz speed grade, has its own section and table below, with rows S1 to S5
+of its plan review and findings F1 and F2 of the review of its timing
+changes. Its S rows are not the S rows of the first table.
 
 .. list-table::
    :header-rows: 1
@@ -371,3 +374,176 @@ right in each, and only the cases changed.
        first sector has ``sec_last`` on word 0 alone.
      - ``test=reset`` and ``make check-hunt-mutants``, in
        ``eco1_hunt_checks``
+
+Release 2.0
+-----------
+
+The plan of release 2.0 was reviewed against the requirements and the
+released design's specification, interface, ECO document and worst-path
+record by one reviewer with no part in it (rows S1 to S5). The reviewer
+confirmed the output margins (2.6% at 1 GHz, 14% at 900 MHz), the scaled
+macro power and the two loops' slack at 1.000 ns. The design of the timing
+changes was then reviewed before the RTL was written, by one reviewer with
+concrete cases and a small cycle model (F1 and F2). That review found no
+high or medium fault.
+
+Runs are named by their record under ``runs/``: ``closure_1ghz`` for the
+placement and routing of the 2.0 RTL at 1 GHz, and ``release_2_0`` for the
+release run, whose sign-off of both configurations runs every bench run at
+1.000 ns and at 1.111 ns. Tests are named by run and case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan held ``sec_ready`` and ``map_valid`` low from a register of
+       their own. Every other flop resets synchronously, so with
+       ``rst_core_n`` falling 0.3 ns after edge k and ``sec_valid`` high,
+       ``sec_ready`` stays high and the word is handed over at edge k+1,
+       the edge that clears the skid buffer. The word is lost.
+     - high
+     - The ports stay gated asynchronously, as in 1.x, by a signal ahead of
+       the reset tree: ``port_rst_n = rst_a_n & (reset_stage2 | scan_mode)``,
+       with ``sec_ready = ready_q & port_rst_n`` and ``map_valid =
+       record_valid & port_rst_n``. The pins close the gates through two
+       gates, a path that the timer follows, and the synchronizer's second
+       stage opens them. Logic budget from the pin at 1 GHz: 213 ps to
+       ``sec_ready`` and 268 ps to ``map_valid`` (1.0 spent 255 and 273 ps).
+     - Reset run, segment 0 (and segments 6, 9, 10, 11 and 13):
+       ``rst_core_n`` asserted about 0.16 ns after a core edge with
+       ``sec_valid`` and ``sec_ready`` high, and the next packet's first word
+       offered as the reset ends, at 1.000 and 1.111 ns. The reset bounds
+       to ``sec_ready`` and ``map_valid`` at SS in both sign-off
+       configurations of ``release_2_0``, and ``closure_1ghz``
+   * - S2
+     - The plan cut the ``sec_`` and ``map_`` budgets to 450 and 400 ps at
+       1 GHz. A write-buffer path of 490 ps meets the 500 ps budget, the
+       block uses 1,000 - 450 - 33 = 517 ps inside, and the chip needs
+       1,040 ps in a 1,000 ps cycle, though both blocks pass their own
+       sign-off.
+     - high
+     - The budgets stay at 500 and 445 ps at both grades, since the
+       neighbours' clock-to-output, setup and chip routes do not shrink with
+       the period. The block takes the whole cut: 467 ps inside for the
+       ``sec_`` inputs and 522 ps for the ``map_`` outputs at 1 GHz.
+     - The locked limits ``signoff/coronet_pua_1ghz.limits.toml``; port
+       slack in the 1 GHz sign-off of ``release_2_0``
+   * - S3
+     - A register fed with 1.x's same-cycle ``advance`` decides each beat a
+       cycle late. (a) After an input gap it makes a beat from an empty
+       skid, so a lane's history write falls in another beat and the
+       tokens depend on the gap. (b) At a hunt decided on word 1,023, the
+       next word opens a sector before ``hunt`` is set, so every hunt slips
+       one word again and no record leaves. (c) The packer's stall arrives
+       a beat late, so a beat already decided meets a full queue or a
+       flush.
+     - high
+     - The ingress registers the decision for the next cycle, formed from
+       the state after this cycle's pop and without the word pushed in this
+       cycle (``skid_left``, ``next_head``, ``in_sector_next``,
+       ``hunt_next``, ``drain_next``, the configuration as it will be), with
+       a third skid entry for full rate. The packer's queue grows to six
+       words, so its stall at more than two words leaves room for the beat
+       already decided and one more, and the ingress holds the beat after a
+       marker beat at the packer (``pack_marker``).
+     - (a) Identical run: one idle cycle before words 512, 257, 770 and 3
+       (each word phase) and before words 1, 2, 1,021, 1,022 and 1,023, and
+       one right after word 1,023. (b) Reset run, segment 15: at full rate
+       with no idle cycle, a 500-word slip found by the hunt, a
+       configuration word, and a second slip whose hunt a configuration
+       word right after word 1,023 ends; and the hunt mutant
+       ``decision_before_hunt``. (c) Backpressure run, sector 1:
+       ``unit_ready`` low for 856 unit cycles on incompressible data at full
+       input rate, the packer holding the input off for up to 1,358 core
+       cycles in a row at 1.000 ns. All at 1.000 and 1.111 ns, in
+       ``release_2_0``
+   * - S4
+     - The outline is fixed, and the folded hunt and the third skid entry
+       add flops, so the starting utilization rises above 1.0's 50%, which
+       the plan and the floorplan check kept.
+     - low
+     - The floorplan takes the outline fixed at RTL freeze (5,978 sites by
+       240 rows) and no longer sizes the core from the synthesized area.
+       ``scripts/check_floorplan.py`` checks the die against the fixed
+       outline and holds the starting utilization between 50% and 52%. The
+       records give 2.0's 51.0% beside 1.0's 50.0% (folded 1.1 RTL: 50.1%).
+     - ``make check-floorplan`` and the utilization check on the 2.0 build
+       in ``release_2_0``; ``closure_1ghz``
+   * - S5
+     - After the fold nothing rebuilds release 1.1, so a change of tools or
+       kit could break it unseen, and its ECO stage left the tree.
+     - low
+     - ``make release`` also runs ``make release-1.1``: a clone of commit
+       ``b6d108f`` under ``build/release_1_1/src`` runs that commit's own
+       ``make release``, which must give two SIGNOFF PASS lines.
+     - ``release_2_0``, with the two verdicts of release 1.1
+   * - F1
+     - With copies of the synchronizer's second stage for the port gates,
+       each copy and ``reset_stage2`` sample ``reset_stage1``. If
+       ``reset_stage1`` is still unresolved after most of a period, a copy
+       could release a cycle before the core, and ``sec_ready``
+       (``ready_q`` resets to 1) would take a word that the skid's
+       synchronous reset then drops. The source would be one word off
+       until the hunt finds it.
+     - low
+     - The port gates take ``reset_stage2`` itself, on a branch ahead of the
+       reset tree, and no copy is made. The ports and the core then leave
+       reset on the same flop's edge, and ``reset_stage1`` feeds that one
+       flop alone, as a two-flop synchronizer must. Resetting ``ready_q`` to
+       0 instead would break the rule that ``sec_ready`` rises on the second
+       core edge after a reset ends.
+     - The crossings check of both sign-off configurations in
+       ``release_2_0`` (the first stage feeds one flop of its own clock);
+       reset run, segment 0, for the release edge
+   * - F2
+     - ``advance = rst_n & advance_q`` would keep a path in one cycle from
+       ``reset_stage2`` through the reset tree, ``advance`` and the packer's
+       counters, the path that the registered decision takes out.
+     - low (timing)
+     - ``advance = advance_q``. ``advance_q`` and the decision registers are
+       cleared by the synchronous reset, so no beat happens from the first
+       edge in reset on. A beat in the cycle in which a reset asserts may
+       still reach the macros, and the reset discards it (bank buckets are
+       invalid after reset, a history row is written before it is read,
+       the FIFO write does not follow ``advance``).
+     - The placed and routed timing reports of ``closure_1ghz`` show no path
+       from the reset tree through ``advance``
+   * - F3
+     - Found while closing, not by the review. With ``port_rst_n`` taken
+       from ``reset_stage2`` alone, the gates close through that flop's
+       asynchronous clear, which the timer does not follow, so no path
+       bounded the reset to ``sec_ready`` and ``map_valid`` in the
+       functional mode. A hand count on the routed layout at SS gave about
+       400 ps of logic from ``rst_core_n`` to ``sec_ready`` (137 ps to the
+       clear pin, about 90 ps through the flop, 177 ps to the port) against
+       the 213 ps budget.
+     - high
+     - ``port_rst_n = rst_a_n & (reset_stage2 | scan_mode)``: the pins close
+       the gates through two gates, a timed path, and the second stage opens
+       them as before. The skid takes words by ``ready_q`` and the
+       synchronized reset, so the pins reach no register or clock gate but
+       through the synchronizer (sign-off's crossings check failed on 168
+       such endpoints while the skid used ``sec_ready``).
+     - The reset bounds to ``sec_ready`` and ``map_valid`` at SS in both
+       sign-off configurations of ``release_2_0``; reset run, segment 0
+
+The reviewer also found these cases sound in the cycle model: full rate
+from reset; one-cycle gaps at each word phase and across word 1,023; long
+gaps; configuration packets with and without markers under ``unit_ready``
+high and low; hunt entry with the skid full; a configuration word right
+after word 1,023; 200 unit cycles of ``unit_ready`` low on incompressible
+data, where the packer's queue tops out at six words and nothing is lost; a
+marker meeting the queue threshold; and the bank forwarding cases.
+
+The case of row E12 moved with S3. Its two flag errors sat on words 730 and
+731 so that the second early ``sec_last`` waited for a stalled packer. The
+2.0 stall pattern no longer held word 731 (``make check-hunt-stall``: "no
+first early sec_last waited 2 cycles in a row"), so the backpressure run now
+puts them on words 769 and 770, and word 770 waits 17 cycles at both
+periods. The row above keeps the 1.1 case as it was reviewed.

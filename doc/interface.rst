@@ -6,6 +6,9 @@ packets it takes, the token format, the program units and map records it
 sends, and what happens when requests meet on one address or resource. The
 reference model (``model/coronet_model.py``) follows these rules exactly,
 and the testbench compares every unit word and every map record with it.
+It describes release 2.0, at both speed grades. The section Release 2.0 at
+the ports gives, port group by port group, what changes cycle by cycle
+from release 1.1.
 
 Ports
 -----
@@ -13,7 +16,8 @@ Ports
 ========== ===== ====== ========== ==============================================
 Port       Dir   Width  Clock      Function
 ========== ===== ====== ========== ==============================================
-clk_core   in    1                 Core clock, 1.111 ns (900 MHz)
+clk_core   in    1                 Core clock, 1.000 ns (1 GHz grade) or 1.111 ns
+                                     (900 MHz grade)
 rst_core_n in    1                 Asynchronous reset, active low
 clk_unit   in    1                 Unit clock, 1.876 ns (533 MHz), asynchronous
 rst_unit_n in    1                 Asynchronous reset, active low
@@ -38,8 +42,11 @@ scan_out   out   16                Scan chain outputs
 
 Byte ``4w+i`` of a sector is ``sec_data[8i+7:8i]`` of word ``w``. The
 map engine takes every record, so the map port has no ready. ``sec_ready``
-and ``map_valid`` come from registers, and ``unit_valid`` from the output
-register of the unit port.
+and ``map_valid`` come from registers, gated by the synchronized core reset
+(see Resets), and ``unit_valid`` from the output register of the unit port.
+The port budgets are the same at both grades: the ``sec_`` inputs and
+``sec_ready`` 500 ps outside the block, the ``map_`` outputs 445 ps, and the
+``unit_`` ports 940 ps of the unit clock.
 
 Packets
 -------
@@ -86,7 +93,7 @@ starts a new unit.
 Resynchronization
 ~~~~~~~~~~~~~~~~~
 
-Release 1.1 finds a packet start again after the source has slipped. A
+The block finds a packet start again after the source has slipped. A
 source that has lost its place but still frames its own packets puts
 ``sec_last`` at the same word index, other than 1,023, in every sector that
 the block counts, and leaves word 1,023 low. A single flag error does not
@@ -135,16 +142,17 @@ step again. B, C and D are lost, and E's record is the first to leave.
 A hunt starts only on two sectors in a row that both lack ``sec_last`` on
 word 1,023 and both have their first early ``sec_last`` at one index, which
 is what a source that has slipped shows. Traffic in step that never shows
-this pattern is unchanged by release 1.1 in every unit byte, record and
-cycle, flag errors included, so a flag error still spoils only its own
+this pattern gives every unit byte and record that it would give without
+the hunt, flag errors included, so a flag error spoils only its own
 sector. Note that a source in step that moves ``sec_last`` to the same
 early index in two sectors in a row is taken for a slipped one: the sectors
 up to the end of the hunt are lost. A source whose packets are not 1,024
 words long moves its ``sec_last`` from sector to sector, so it never repeats
 an index and stays out of step, as in release 1.0.
 
-Release 1.0 has no hunt. A source that loses its place stays out of step
-until the next reset, every later sector is bad, and no record leaves.
+The hunt came in with release 1.1, and its rule is the same in release
+2.0. Release 1.0 has no hunt: a source that loses its place stays out of
+step until the next reset, every later sector is bad, and no record leaves.
 
 Compression
 -----------
@@ -271,16 +279,22 @@ A reset on either pin resets the whole block. Each clock domain has one
 reset synchronizer, whose two flops are cleared asynchronously by the AND of
 ``rst_core_n`` and ``rst_unit_n`` and released on the domain's clock. Every
 other flop resets synchronously from its domain's synchronizer, and every
-clock gate is enabled while its domain is in reset.
+clock gate is enabled while its domain is in reset. The gates of
+``sec_ready`` and ``map_valid`` take the core synchronizer's second stage on
+a branch of its own, ahead of the buffer tree that carries the synchronous
+reset, and ``unit_valid`` takes the unit synchronizer's output.
 
 With ``scan_mode`` at 1 each synchronizer passes the ANDed pins straight
-through, so the logic enters and leaves reset with the pins. The reset pins
+through, and so does the branch to the port gates, so the logic and the
+ports enter and leave reset with the pins. The reset pins
 must then be held high while scan chains shift.
 
 While either reset is asserted, ``sec_ready``, ``map_valid`` and
-``unit_valid`` are low, because each is ANDed with its synchronizer output,
-which asserts asynchronously. So no word is taken in the cycle in which a
-reset asserts, and no record or unit word is sent.
+``unit_valid`` are low, because each is ANDed with a synchronizer flop that
+the pins clear asynchronously. So no word is taken in the cycle in which a
+reset asserts, and no record or unit word is sent. After the pins release,
+``sec_ready`` rises on the second ``clk_core`` edge and the abort marker is
+on offer on the second ``clk_unit`` edge.
 
 After every reset the unit port first sends one abort marker: a word with
 ``unit_data`` of 0 (the next unit number), ``unit_last`` and
@@ -331,4 +345,95 @@ A reset in the hunt                          The hunt ends and the recorded inde
 A stall of the packer or of ``unit_ready``   Words are still taken and dropped. A configuration
 in the hunt                                  word that needs a flush marker waits for the stall
                                              to end, as between sectors.
+A flush marker reaches the packer            No beat follows in the next cycle, whether or not a
+                                             unit is open, and none while the flush pads the
+                                             unit (release 2.0).
 ============================================ ===================================================
+
+Release 2.0 at the ports
+------------------------
+
+Release 2.0 changes no port, packet, token, unit, record or reset rule, and
+no rule of the hunt. Every unit word and every record has the same content
+and order as in release 1.1 for the same input. What changes is the timing
+inside the core: the ingress decides each beat a cycle ahead and registers
+it, the skid buffer holds three words, the packer keeps six words in front
+of the FIFO and holds the beat after a flush marker, and the port gates close
+from the reset pins and open from the core reset synchronizer's second
+stage, ahead of its reset tree. The rate stays one sector
+per 1,024 core cycles at both grades. Port group by port group, cycle by
+cycle, against release 1.1 with the same clocks and the same input:
+
+``sec_`` port
+~~~~~~~~~~~~~
+
+* At full rate, and after an idle cycle of the source, ``sec_ready`` stays
+  high and a word is taken in every cycle in which ``sec_valid`` is high, as
+  before. Two words wait inside where one did, and the beat that an idle
+  cycle costs falls two cycles after it rather than one. Nothing of that
+  shows at the port.
+* Into a stall, ``sec_ready`` stays high for one more word. The beat of the
+  cycle in which the packer raises its stall was decided a cycle before and
+  still happens, and the skid buffer takes a third word before ``ready_q``
+  falls, so
+  ``sec_ready`` falls one core cycle later than in 1.1 after the same stall
+  inside and rises one core cycle later after it ends. The stall inside
+  itself also moves: the packer raises it at the same queue fill, but its
+  queue then holds up to two more words, and the FIFO's fill under
+  ``unit_ready`` low reaches it along a different pattern. Where and for how
+  long ``sec_ready`` is low under a given ``unit_ready`` pattern is
+  therefore not a fixed shift of 1.1's pattern.
+* Each flush marker costs one more beat. A marker is made for a
+  configuration word with ``flush`` or a new geometry. When it reaches the
+  packer, about 25 beats after its configuration word was taken, the beat
+  of the next cycle is held back, with or without an open unit.
+  With words waiting at full rate, ``sec_ready`` is low for one more cycle
+  there than in 1.1: one cycle where no unit was open (1.1: none), and one
+  more at the end of the flush where one was. A configuration word without
+  a marker is taken as before, without a beat.
+* After a reset, ``sec_ready`` still rises on the second ``clk_core`` edge
+  after the pins release (with ``scan_mode`` high, with the pins), so a word
+  offered as the reset ends is taken on the edge after that one, as in 1.1.
+  It falls with the pins as a reset asserts, as before.
+* The hunt is unchanged: a word taken in the hunt is dropped whatever the
+  packer does, so ``sec_ready`` stays high through a hunt, and the hunt
+  starts and ends on the same words. A data word that follows the word
+  that starts a hunt is dropped and opens no sector.
+
+``map_`` port
+~~~~~~~~~~~~~
+
+* Records have the same content and order, and leave at least several
+  hundred core cycles apart at full rate, as before.
+* A record leaves one ``clk_core`` cycle later than in 1.1, counted from
+  the sector's words as taken, because every word reaches the pipeline one
+  cycle later. Each flush marker before it that met waiting words adds one
+  cycle, and stalls move it as they move the beats.
+* ``map_valid`` falls with the pins as a reset asserts and stays low until
+  the core leaves reset, as before.
+
+``unit_`` port
+~~~~~~~~~~~~~~
+
+* Unit words have the same content, ``unit_last`` and ``unit_abort`` as
+  before. They reach the FIFO one ``clk_core`` cycle later, under the same
+  conditions as the records, and leave on ``clk_unit`` after the FIFO's
+  pointer crossing, so at the port a word leaves up to one ``clk_unit``
+  cycle later, depending on the phase of the two clocks.
+* ``unit_ready`` is taken as before. With ``unit_ready`` low the block holds
+  up to two more unit words in the packer's queue and one more word in the
+  skid buffer before ``sec_ready`` falls.
+* The abort marker after every reset and ``unit_valid`` in reset are
+  unchanged, since the unit clock's logic is that of 1.1.
+
+Resets, clocks and test ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The reset rules are those of the section Resets. Only the path from the
+  pins to ``sec_ready`` and ``map_valid`` inside the block changed, and the
+  ports still close as the pins assert and open on the same edges.
+* The core clock is 1.000 ns in the 1 GHz grade and 1.111 ns in the 900 MHz
+  grade. The unit clock stays at 1.876 ns, and scan shift at 100 MHz on both
+  clocks.
+* The scan ports and chains keep their rules. The chains hold more flops
+  (see the integration notes).

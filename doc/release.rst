@@ -1,8 +1,104 @@
 Coronet-PUA releases
 ====================
 
+Release 2.0
+-----------
+
+Release 2.0 is the same block closed at a 1.0 GHz core clock, 4.0 GB/s a
+channel group and 16 GB/s for four instances, as well as at 900 MHz, where
+release 1.x ran. One routed database serves both grades. Its function is
+that of release 1.1: the hunt for a packet start is folded into the
+sources, and units and records have the contents of release 1.1 for the
+same input. The core's timing changed in four places: the ingress decides
+each beat a cycle ahead and registers it, with a third skid entry; the
+packer keeps six words in front of the FIFO and holds the beat after a
+flush marker; the banks subtract and compare way positions in the lookup
+stage; and ``sec_ready`` and ``map_valid`` close from the reset pins and
+open from the core synchronizer ahead of the reset tree. The specification's section Timing at 1 GHz gives them, and
+the interface document's section Release 2.0 at the ports what they change
+at the ports. The outline, pins and abstract are those of release 1.x.
+
+Release 2.0 is commit ``06889e3``, the one that the release run built, and
+it is not signed off: the mutant draw over all modules caught 25 of 30 at
+both grades, where the bar is 26. Commit ``cef3fe4`` changes only how the
+timing-model correlation reports a port group that sign-off keeps no path
+for, and later commits change documents and records. Two configurations
+judge the one database, each with the constraints of its grade:
+
+================================== ============ ==================== ========================
+Configuration                      Core clock   Design description    Limits
+================================== ============ ==================== ========================
+``signoff/coronet_pua_1ghz.toml``  1.000 ns     ``design_1ghz.json``  the 1 GHz limits
+``signoff/coronet_pua.toml``       1.111 ns     ``design.json``       the block's limits
+================================== ============ ==================== ========================
+
+Both include ``signoff/implementation.toml``, and every bench run of each
+runs at its core period. ``make release`` from a clean checkout rebuilds the
+block from the RTL to the views, runs ``signoff run --release`` on the 1 GHz
+configuration and then on the 900 MHz one, runs the project's own checks
+(both hunt checks at 1 GHz and again at 900 MHz, and the correlation of each
+grade's timing models with its own sign-off run), and then ``make
+release-1.1``, which clones commit ``b6d108f`` (release 1.1) under
+``build/release_1_1/src`` and runs that commit's own ``make release``; it
+must give two SIGNOFF PASS lines. The run is recorded in ``release_2_0``:
+
+================================== ================================ ================================
+Figure                             1 GHz grade                      900 MHz grade
+================================== ================================ ================================
+Verdict                            FAIL, mutants alone              FAIL, mutants alone
+Setup slack, worst, SS             +0.004 ns                        +0.115 ns
+Hold slack, FF                     +0.013 ns                        the same layout
+Power at the workload              81.1 mW                          73.5 mW
+IR drop                            2.24%                            2.02%
+Bench                              16 of 16 items, 1,024 cycles a   16 of 16 items, 1,024 cycles a
+                                   sector                           sector
+================================== ================================ ================================
+
+Synthesized cells, cells after layout and SLVT share:
+22,694, 31,194 and 2.4%.
+Release 1.1 rebuilt from ``b6d108f``: SIGNOFF PASS for ``coronet_pua`` and
+for ``coronet_pua_eco1``. The make took 52 minutes 21 seconds and ended
+with exit status 2, on the mutant draw.
+
+``make views`` writes the views of both grades into ``build/flow/views``
+with one manifest. The 900 MHz grade keeps the 1.x names
+(``coronet_pua_func.sdc``, ``coronet_pua_slow.lib``,
+``coronet_pua_fast.lib``), and the 1 GHz grade has its own
+(``coronet_pua_func_1ghz.sdc``, ``coronet_pua_1ghz_slow.lib``,
+``coronet_pua_1ghz_fast.lib``). The GDS, netlist, abstract, parasitics and
+shift constraints serve both. The integration notes say what changed for
+the chip.
+
+What the chip and the source see differently:
+
+* At 1 GHz the output margin on incompressible data is 2.6% (14% at
+  900 MHz), so ``unit_ready`` stalls hold the input off sooner. Full rate on
+  incompressible data holds up to about 1.025 GHz.
+* ``sec_ready`` may stay high for one more word into a stall, units and
+  records leave one core cycle later, and each flush marker costs one more
+  beat. ``sec_ready`` still rises on the second core edge after a reset
+  ends.
+
+The ECO copy of release 1.1, its stage, make file and sign-off
+configuration left the tree. ``doc/eco1.rst`` stays as the record of
+release 1.1.
+
+Known limits of release 2.0, beyond those of releases 1.1 and 1.0 below:
+
+* Both grades share the macros' typical-only timing with its 10% derate,
+  and at 1 GHz the output margin leaves little room for ``unit_ready``
+  stalls on incompressible data.
+* The hunt mutants change one expression each, and none changes two at
+  once.
+* The case of design review row E12 depends on the pipeline's timing, and
+  moved with release 2.0 from words 730 and 731 to 769 and 770.
+
 Release 1.1
 -----------
+
+This section describes the tree as it stood at release 1.1 (commit
+``b6d108f`` for the second release run), which ``make release-1.1``
+rebuilds.
 
 Release 1.1 is the ECO of release 1.0 that adds the hunt for a packet start.
 A source that has slipped but still frames 1,024-word packets loses the

@@ -8,11 +8,20 @@ model, in order. The stimulus and the expected results of each run come
 from ``tests/gen_cases.py``, which calls the model, checks that every sector
 decodes from its record alone, and writes ``tests/cases/NAME.hex``. The
 bench reads them with ``$readmemh``. Both clocks run at their periods, with
-``clk_unit`` offset by 0.377 ns, and every run has a watchdog.
+``clk_unit`` offset by 0.377 ns, and every run has a watchdog. The bench is
+the locked bench of release 1.1, and release 2.0 changes no line of it. It
+takes the core period from ``+period_ns``, which sign-off sets from the
+design description: 1.000 ns through ``design_1ghz.json`` (configuration
+``signoff/coronet_pua_1ghz.toml``) and 1.111 ns through ``design.json``
+(``signoff/coronet_pua.toml``). The unit clock stays at 1.876 ns in both.
 
-To run the bench and the coverage and mutant checks, use::
+To run the bench and the coverage and mutant checks at 1 GHz, and the bench
+again at 900 MHz, use::
 
-    signoff run signoff/coronet_pua.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+    signoff run signoff/coronet_pua_1ghz.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+    signoff run signoff/coronet_pua.toml --only design,bench --out build/ci/function_900
+
+``make ci-function`` runs both.
 
 Runs
 ----
@@ -26,7 +35,7 @@ workload        24 sectors back to back at the default geometry, prints      rat
                 ``FIGURE cycles_per_sector``
 incompressible  Random data with compression on and off
 compressible    Zero sectors, repeats of period 1 to 48, runs, sparse data
-identical       Zero and identical sectors back to back, with and without    R1
+identical       Zero and identical sectors back to back, with and without    R1, 2.0 S3
                 gaps and bubbles. One idle cycle inside a sector before a
                 word of each phase (word index mod 4 of 0 to 3), the
                 source sending the sector as packets that break there, and
@@ -37,10 +46,12 @@ config          Enable and depth changes between back-to-back sectors,       R3
                 clamped fields, bad sectors
 geometry        Geometry change after a partial codeword, two codewords a    R4, R7
                 unit, a double flush
-backpressure    Long ``unit_ready`` stalls, FIFO full, ``sec_ready`` low
+backpressure    Long ``unit_ready`` stalls, FIFO full, ``sec_ready`` low.    2.0 S3
+                Sector 1 holds ``unit_ready`` low for 856 unit cycles on
+                random data at full input rate
 reset           Each reset alone in mid-traffic, a word offered as the       R5, R6, S1, S3,
-                reset asserts and right after it ends, a straddling sector,  S4, A2
-                the FIFO full, a reset as a record leaves, an out-of-step
+                reset asserts and right after it ends, a straddling sector,  S4, A2, 2.0 S1,
+                the FIFO full, a reset as a record leaves, an out-of-step    2.0 S3
                 source, the bypass under ``scan_mode``. After the last
                 reset, at full rate with no idle cycle: the 500-word slip,
                 a configuration word right after word 1,023, and a slip
@@ -50,39 +61,64 @@ random          Random gaps, ready, configuration words, data kinds and      all
 (seeds 1, 2)    one reset on each pin
 =============== ============================================================ ==================
 
-The workload run measured 1,024 cycles per sector (the limit is 1,024).
-The twelve runs take about 3 s together in the simulator. All of them
-also run with the core clock at 1.000 ns (``+period_ns=1.000``, through
-``signoff/coronet_pua_1ghz.toml``), the unit clock staying at 1.876 ns.
+The workload run measured 1,024 cycles per sector at 1.000 ns and at
+1.111 ns (the limit is 1,024). The bench passed 16 of 16 items at both
+periods on the 2.0 RTL. The twelve runs take about 3 s together in the
+simulator. Review rows marked 2.0 are those of the release 2.0 table of the
+design review.
 
 Mutants
 -------
 
-The sign-off draw of 30 mutants over all modules caught 26 (the bar is 26)
-and the draw of 20 in control logic caught 18 (the bar is 14). Each
-survivor was compared with the real RTL on every output in every cycle of
-all twelve runs:
+On the 2.0 RTL the sign-off draw of 30 mutants over all modules caught 25
+at both grades, one short of the bar of 26, and the draw of 20 in control
+logic caught 18 (the bar is 14). Coverage reached 100% of lines and 99.1%
+of branches. These are the figures of ``release_2_0``, and the check stands
+in ``signoff/pending`` for both configurations. The draw comes from each
+expression's own text, so the 2.0 edits drew new mutants. Release 1.x
+caught exactly 26 with four survivors that reappear below. The fifth is new:
+the drain count's constant now stands in an expression of its own
+(``drain_next``) and was drawn.
+
+The first 2.0 run caught 24. One survivor, a stuck bit in the packer's
+queue step that skips an entry after a two-word write, was a real gap:
+no run wrote two words in one beat, and a probe of all twelve runs saw
+none. The compressible run now ends with three sectors whose last beat
+completes two words, with the queue's tail on entries 5, 4 and 3, and the
+mutant fails that run. A second new case, far candidates on lane 3 whose
+row holds only one to three of their bytes (tail run), checks the rule of
+review row R8 that such a row never verifies the four-byte minimum. It
+kills no drawn mutant, because the drawn one sits on byte 6.
+
+The five survivors change no output by the reasoning below. None is
+proved: the check's own proofs stop at their CPU limit on a block of this
+size, and ``patience = 4`` did not lengthen them.
 
 ======================================== =================================================
 Survivor                                 Why no test at the ports shows it
 ======================================== =================================================
-``cp_head_bank``: empty-way test stuck   An empty way holds position 4,095, which the test
-at true                                  ``c < p`` already excludes. The logic is
-                                         redundant.
-``cp_match_lane``: one bit of the row    Where it moves the mask of byte 6, byte 4 is
-mask adder stuck at 0                    already masked, so the length never changes.
+``cp_head_bank``: empty-way test stuck   An empty way holds position 4,095, which the
+at true (bank 2)                         lookup stage's ``c < p`` already excludes. The
+                                         logic is redundant, as in 1.x.
+``cp_match_lane``: bit 2 of the phase    It moves the mask of byte 6 only, for phases 12
+stuck at 0 in byte 6's row-end mask      and 13, where byte 4 is already masked, so the
+(lane 3)                                 length never changes, as in 1.x.
 ``cp_token_enc``: open-stage gate not    The gated registers are loaded at each sector's
-enabled in reset                         first word, before they are read.
-``cp_token_enc``: close-stage gate       Loads the same values a few cycles early. Only
-enable stuck at 1                        ``map_data`` changes while ``map_valid`` is low,
-                                         which the interface leaves undefined.
-``cp_ingress``: skid entry 1 gate not    The entry is always written before it is read.
-enabled in reset
-``cp_unit_fifo``: flag column reset to 1 Only entries written since the reset are read.
+enabled in reset                         first word, before they are read, as in 1.x.
+``cp_token_enc``: close-stage gate       Its registers load the same values between beats,
+enable stuck at 1                        because every input of them changes only on a
+                                         beat. As in 1.x.
+``cp_ingress``: bit 0 of the drain       It issues 24 drain beats where 25 are planned. A
+count's constant inverted                probe of the smoke run saw the sector's last
+                                         beat reach the packer 16 beats after word 1,023,
+                                         with 11 drain beats still to come, so one fewer
+                                         moves nothing but empty beats.
 ======================================== =================================================
 
-Note that the draw of all modules passes with no margin, so a new survivor
-that no port can show would take it under the bar.
+The control draw's two survivors are those of 1.x: the flag column's
+reset in ``cp_unit_fifo`` (only entries written since the reset are read)
+and the reset term of skid entry 1's gate (the entry is written before it
+is read).
 
 Known weaknesses
 ----------------
@@ -95,8 +131,129 @@ Known weaknesses
   no wrong record leaves, but no record leaves at all. Release 1.1 closes
   this for a source that still frames 1,024-word packets (see below).
 
+Release 2.0
+-----------
+
+Release 2.0 tests the sources themselves. The ECO 1 patches are folded into
+``rtl/cp_ingress.sv``, ``model/coronet_model.py``, ``tests/gen_cases.py``
+and the cases. Folded, the case generator wrote the 1.1 cases again byte
+for byte, before the cases below were added. The bench is the locked 1.1
+bench. The ECO copy, its make file and its commands
+(``make eco1-source``, ``make checks-eco1``, ``make checks-bad-eco1``) left
+the tree, and ``make release-1.1`` rebuilds release 1.1 from its commit.
+
+Bench at both periods
+~~~~~~~~~~~~~~~~~~~~~
+
+Every run of the bench runs at 1.000 ns and at 1.111 ns, and both passed 16
+of 16 items with 1,024 cycles a sector. At 1.000 ns the unit port drains the
+FIFO at a slower rate against the core, so the runs exercise the FIFO and
+the packer's stall at the new clock ratio.
+
+New cases
+~~~~~~~~~
+
+The timing changes (review row 2.0 S3) change no result that the model
+gives, so the new cases go into existing runs, written by
+``tests/gen_cases.py``:
+
+============ ================================================================ ==========
+Run          Case                                                             Review rows
+============ ================================================================ ==========
+identical    Text sectors sent as several packets, so that one idle cycle     2.0 S3
+             falls before words 512, 257, 770 and 3 (word phases 0, 1, 2 and
+             3), and before words 1, 2, 1,021, 1,022 and 1,023. A sector with
+             one idle cycle right after word 1,023. Each must give its record
+reset        Segment 15, after the last reset, at full rate with               2.0 S3
+             ``unit_ready`` high and no idle cycle: a 500-word slip found by
+             the hunt, a configuration word right after word 1,023 of a
+             sector in step, then a second slip whose hunt a configuration
+             word right after word 1,023 ends. Two hunts, five records
+backpressure The two flag errors of row E12 moved from words 730 and 731 to   E12, 2.0 S3
+             769 and 770 (see below)
+============ ================================================================ ==========
+
+Two cases of release 1.1 cover the other changes and stand as they were:
+
+* Reset run, segment 0 (and segments 6, 9, 10, 11 and 13): ``rst_core_n``
+  asserts about 0.16 ns after a core edge with ``sec_valid`` and
+  ``sec_ready`` high, and the next packet's first word is offered as the
+  reset ends. The bench checks that the ports close at once, that
+  ``sec_ready`` is low one core edge after the release and high two edges
+  after it, and that the word is then taken (review row 2.0 S1).
+* Backpressure run, sector 1: ``unit_ready`` low for 856 unit cycles on
+  random (incompressible) data at full input rate, so the FIFO fills and
+  the packer holds the input off for up to 1,358 core cycles in a row at
+  1.000 ns. The units must match the model word for word, so the six-word
+  queue must lose nothing when its stall comes a beat ahead (row 2.0 S3).
+
+Hunt checks at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two hunt checks run on the sources, with the probe
+``scripts/hunt_probe.sv``, the mutants ``tests/hunt_mutants.toml`` and the
+proofs ``tests/mutant_proofs.toml``, once at each grade::
+
+    make check-hunt-stall check-hunt-mutants    # 1 GHz, design_1ghz.json
+    make check-hunt-900                         # 900 MHz, design.json, into build/checks/900
+
+Both belong to ``make checks`` and so to the release run, and ``make
+ci-hunt`` runs them at 1 GHz in CI. The probe reads the ingress as it now
+is: it counts a cycle in which a sector's first early ``sec_last`` heads the
+skid buffer with no beat (``data_beat`` low) while ``pack_stall`` is high.
+
+The hunt mutants follow the 2.0 expressions. The mutants of the hunt
+decision now change ``hunt_next``, the hunt register's D input, and the
+beat decision that reads it, and the mutant that records an early
+``sec_last`` in every stalled cycle now names the head-word term that 1.1
+called ``head_word``. One mutant is new, ``decision_before_hunt``: the beat
+decision reads ``hunt`` in place of ``hunt_next``, the fault of review row
+2.0 S3 in which the word after the one that starts a hunt opens a sector, so
+that every hunt slips one word. The list holds 27 mutants, and the two that
+no run can kill keep their proofs (``first_early_on_word_1023`` by
+k-induction, and ``reset_keeps_repeat`` now by k-induction as well, since
+the equivalence checker stopped undecided on it after 464 s on the 2.0
+ingress; the same induction refused the planted ``reset_keeps_hunt``).
+
+================================== =========================== ===========================
+Figure, ``release_2_0``            1 GHz                       900 MHz
+================================== =========================== ===========================
+Hunt mutants killed, proved        25 of 27, 2                 25 of 27, 2
+Backpressure hunts, cycles with    522 of 524, 851 of 861,     522 of 524, 820 of 826,
+the packer stalled                 1,016 of 1,023              1,020 of 1,023
+Wait of the case of row E12        17 cycles                   17 cycles
+================================== =========================== ===========================
+
+Row E12's case moved. The backpressure run had its two flag errors on words
+730 and 731, with ``unit_ready`` held so that the second early ``sec_last``
+waits for the stalled packer. The 2.0 stall pattern, with the beat decided
+a cycle ahead, a stall one beat earlier and a six-word queue, no longer held
+word 731: ``check-hunt-stall`` failed on it ("no first early sec_last waited
+2 cycles in a row"). The errors are now on words 769 and 770, chosen from
+the probe, and word 770 waits 17 cycles at both periods. As in 1.1, the
+case depends on the pipeline's timing, and the stall check fails when it no
+longer holds.
+
+Not run
+~~~~~~~
+
+* No case shows the beat that may reach the macros in the cycle in which a
+  reset asserts (review row 2.0 F2) other than by the units and records
+  after the reset, which the reset run compares with the model.
+* The bench runs the unit clock at 1.876 ns alone, so the FIFO is tried at
+  two clock ratios, those of the two grades.
+* Coverage and the sign-off mutant draw run at 1 GHz in CI. The 900 MHz
+  configuration runs them in the release run alone.
+* The hunt mutants still change one expression each, and none changes two
+  at once.
+* The gain of each timing change alone was not measured (``closure_1ghz``).
+
 Release 1.1
 -----------
+
+This section and the next record how release 1.1 was tested. The ECO copy
+and its commands left the tree with the fold into the sources, and ``make
+release-1.1`` rebuilds release 1.1 from its commit.
 
 Release 1.1 is tested on a patched copy of the sources (``make
 eco1-source``, into ``build/eco1/src``), with the patches of ``eco/``
@@ -158,8 +315,8 @@ in ``release_1_1``, and the three cases of rows E12 to E14, added after it,
 left them unchanged in the function checks of the ECO configuration (run
 ``eco1_hunt_checks``).
 
-Hunt checks
------------
+Hunt checks in release 1.1
+--------------------------
 
 The bench sees the block at its ports only, and the sign-off draw put a
 single mutant into the new logic. Two own checks therefore look inside the

@@ -46,7 +46,17 @@ Run                      Cells        Stage     clk_core WNS   clk_unit WNS   TN
 `eco1_stage`_            28,964       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,221 um2
 `release_1_1`_           28,964       sign-off  +0.069 ns      n/a            n/a       +0.012 ns   n/a       0       11,221 um2
 `eco1_hunt_checks`_      28,964       checks    n/a            n/a            n/a       n/a         n/a       n/a     n/a
+`closure_1ghz`_          23,634       placed    +0.016 ns      +0.646 ns      0         +0.006 ns   0.100     n/a     n/a
+`closure_1ghz`_          24,528       placed    +0.092 ns      +0.628 ns      0         +0.005 ns   0.100     n/a     10,896 um2
+`closure_1ghz`_          31,194       ECO       +0.055 ns      +0.595 ns      0         +0.014 ns   0         0       11,515 um2
+`signoff_2_0`_           31,194       sign-off  +0.004 ns      n/a            n/a       +0.013 ns   n/a       0       11,515 um2
+`release_2_0`_           31,194       sign-off  +0.004 ns      n/a            n/a       +0.013 ns   n/a       0       11,515 um2
 =======================  ===========  ========  =============  =============  ========  ==========  ========  ======  ===========
+
+From ``closure_1ghz`` on, rows are timed at the 1 GHz grade (1.000 ns). Its first row is the folded
+1.1 RTL in the fixed outline, the next two the final 2.0 RTL placed and after the ECO stage, and
+``signoff_2_0`` the 1 GHz sign-off of that layout, which is open on the mutant draw alone. Its worst
+setup slack is the reset bound to ``sec_ready`` (+0.004 ns), which the flow read at +0.014 ns.
 
 The two ``eco1_stage`` rows are the ECO stage on the routed 1.0 database and its sign-off run
 (``eco1_signoff``), whose configuration also judges the layout against its frozen start: 80 cells added,
@@ -83,3 +93,6 @@ final hold margin.
 .. _eco1_stage: eco1_stage.rst
 .. _release_1_1: release_1_1.rst
 .. _eco1_hunt_checks: eco1_hunt_checks.rst
+.. _closure_1ghz: closure_1ghz.rst
+.. _signoff_2_0: signoff_2_0.rst
+.. _release_2_0: release_2_0.rst

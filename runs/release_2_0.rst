@@ -1,0 +1,106 @@
+Release 2.0
+===========
+
+``make release`` ran in a fresh clone of commit ``06889e3`` with an empty
+build folder, at eight threads. It rebuilt the block from synthesis to the
+views of both grades, ran ``signoff run --release`` on
+``coronet_pua_1ghz`` and then on ``coronet_pua``, ran the project's own
+checks, and then ``make release-1.1``. The make took 52 minutes 21 seconds and
+ended with exit status 2, because the release bars allow nothing
+open.
+
+The verdicts::
+
+    SIGNOFF FAIL coronet_pua_1ghz (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL coronet_pua (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The one failed check at each grade::
+
+    FAIL  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The draw in control logic caught 18 of 20. The same item stands in
+``signoff/pending`` for both configurations, and the recording runs of the
+same build without ``--release`` read SIGNOFF OPEN (``signoff_2_0``).
+Every other check passed at both grades, the record check among them:
+the figures lie within 2% of ``runs/signoff.csv``. The routed DEF is the
+same file, byte for byte, as that of the recording runs' build, and every
+figure below is the same. The lock check had nothing to compare in the
+clone, which has no locked copy beside it.
+
+================================  ==========================  ==========================
+Figure                            1 GHz grade                 900 MHz grade
+================================  ==========================  ==========================
+Setup slack, worst, SS            +0.004 ns (reset to         +0.115 ns
+                                  ``sec_ready``)
+Hold slack, worst, FF             +0.013 ns                   +0.013 ns
+Power at the workload             81.1 mW                     73.5 mW
+Static IR drop                    2.24%                       2.02%
+Coverage, lines and branches      100%, 99.1%                 100%, 99.1%
+Mutants, all and control          25 of 30, 18 of 20          25 of 30, 18 of 20
+Bench                             16 of 16, 1,024 cycles a    16 of 16, 1,024 cycles a
+                                  sector                      sector
+Synthesized, layout cells         22,694, 31,194              the same layout
+Wire                              231,790 um                  the same layout
+================================  ==========================  ==========================
+
+Own checks
+----------
+
+The own checks ran on the same build, in the order of ``make checks``::
+
+    layout_rules: PASS trunk_below_m5 0 reserved_track 0 unpadded 0
+    utilization: PASS utilization 0.521, target 0.50 +/- 0.10
+    clock_tree: PASS clk_core insertion_ps 296.4 skew_ps 45.4, clk_unit insertion_ps 105.4 skew_ps 26.7
+    slvt: PASS SLVT share at most 0.35: build/flow/synth/coronet_pua.v 0.007, build/flow/eco/coronet_pua.v 0.024
+    scan_shift: PASS 16 chains, 4764 flops, every pattern bit seen at scan_out
+    reset_x: PASS 0 unknown in 8427 samples after reset
+    equivalence: PASS EQUIVALENT 165 outputs and 1553 points compared, registers 4817 in the RTL and 4802 in the netlist
+    equivalence: PASS EQUIVALENT 165 outputs and 1553 points compared, registers 4817 in the RTL and 4802 in the netlist
+    abstract: PASS ports, pin table, supply pins, reserved tracks and coverage
+    correlation: FAIL 2 figures outside the tolerance without a known reason, of 30 slack figures and 4 insertions
+
+The two equivalence lines are the netlist of CI's global placement and the
+final netlist. The correlation of the 900 MHz timing models had no
+sign-off figure for the hold of ``unit_ready`` at SS and FF: sign-off keeps
+the worst path to each endpoint, and in this layout no endpoint's worst
+hold path starts at ``unit_ready``. ``make checks`` stopped there, so the
+1 GHz correlation and the hunt checks did not run in the release run.
+Commit ``cef3fe4`` makes the correlation say so instead of failing, after
+it confirms one row per endpoint and none from the group, and changes
+nothing else. The rest of the checks then ran from that commit on the same
+build::
+
+    correlation: PASS 30 slack figures and 4 insertions, 4 explained
+    correlation: PASS 30 slack figures and 4 insertions, 4 explained
+    hunt_stall: PASS run backpressure: 3 hunts, each with the packer stalled in half its cycles or more, and a first early sec_last held 17 cycles by a stalled packer
+    hunt_mutants: PASS 25 of 27 mutants killed, 2 proved equivalent (first_early_on_word_1023, reset_keeps_repeat)
+    hunt_stall: PASS run backpressure: 3 hunts, each with the packer stalled in half its cycles or more, and a first early sec_last held 17 cycles by a stalled packer
+    hunt_mutants: PASS 25 of 27 mutants killed, 2 proved equivalent (first_early_on_word_1023, reset_keeps_repeat)
+
+The two correlations are the 900 MHz and the 1 GHz timing models, each
+against its own grade's sign-off run, and the hunt checks ran at 1 GHz and
+then at 900 MHz. Each correlation explained the reset pins' worst row,
+which ends at a gate input that case analysis blocks, at SS and FF, and
+the unlisted ``unit_ready`` hold at SS and FF.
+
+Release 1.1
+-----------
+
+``make release-1.1`` cloned commit ``b6d108f`` under
+``build/release_1_1/src`` and ran its own ``make release``:
+
+    SIGNOFF PASS coronet_pua: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS coronet_pua_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release-1.1: PASS commit b6d108f7f5d257cceeb9dde33e27a81727b26fb7, both configurations SIGNOFF PASS
+
+The own checks of that commit passed on both of its builds, with the
+figures of ``release_1_1`` (the ECO build's clock trees 300.3 and 117.5 ps
+of insertion, its hunt mutants 24 of 26 killed and 2 proved). The lock
+check had no locked copy beside the clone, as in the 2.0 run.
+
+Not run: a release run from ``cef3fe4`` itself, and any use of the views
+at a chip level. CI (``.ci/run``) passed on ``06889e3`` in a fresh clone
+with an empty home folder, in 12 minutes 28 seconds; its early sign-off
+of both grades read SIGNOFF PARTIAL with 4 checks passed each, and the
+mutant draw in it read open.
