@@ -51,6 +51,7 @@ Run                      Cells        Stage     clk_core WNS   clk_unit WNS   TN
 `closure_1ghz`_          31,194       ECO       +0.055 ns      +0.595 ns      0         +0.014 ns   0         0       11,515 um2
 `signoff_2_0`_           31,194       sign-off  +0.004 ns      n/a            n/a       +0.013 ns   n/a       0       11,515 um2
 `release_2_0`_           31,194       sign-off  +0.004 ns      n/a            n/a       +0.013 ns   n/a       0       11,515 um2
+`worst_paths_1ghz`_      31,194       analysis  +0.060 ns      +0.597 ns      0         +0.013 ns   n/a       n/a     n/a
 =======================  ===========  ========  =============  =============  ========  ==========  ========  ======  ===========
 
 From ``closure_1ghz`` on, rows are timed at the 1 GHz grade (1.000 ns). Its first row is the folded
@@ -96,3 +97,4 @@ final hold margin.
 .. _closure_1ghz: closure_1ghz.rst
 .. _signoff_2_0: signoff_2_0.rst
 .. _release_2_0: release_2_0.rst
+.. _worst_paths_1ghz: worst_paths_1ghz.rst
