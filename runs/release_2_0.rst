@@ -44,6 +44,30 @@ Synthesized, layout cells         22,694, 31,194              the same layout
 Wire                              231,790 um                  the same layout
 ================================  ==========================  ==========================
 
+Release 1.1 against release 2.0
+-------------------------------
+
+The 1.1 figures at 900 MHz are those of the 1.1 rebuild in this run (equal to
+``release_1_1``). At 1 GHz the 1.1
+layout was only timed, by ``scripts/time_layout.tcl`` with its release
+run's parasitics (``closure_1ghz``); its power and drop at the 1 GHz
+figures were not run.
+
+==========================  ================  ================  ================  ================
+Figure                      1.1, 900 MHz      2.0, 900 MHz      1.1, 1 GHz        2.0, 1 GHz
+==========================  ================  ================  ================  ================
+Worst setup, SS             +0.069 ns         +0.115 ns         -0.045 ns         +0.004 ns
+TNS, SS                     0                 0                 not measured      0
+Hold, FF                    +0.012 ns         +0.013 ns         +0.012 ns         +0.013 ns
+Cells in the layout         28,964            31,194            28,964            31,194
+SLVT share                  1.9%              2.4%              1.9%              2.4%
+Wire                        223,348 um        231,790 um        223,348 um        231,790 um
+clk_core insertion, skew    300.3, 48.9 ps    296.4, 45.4 ps    300.3, 48.9 ps    296.4, 45.4 ps
+clk_unit insertion, skew    117.5, 29.7 ps    105.4, 26.7 ps    117.5, 29.7 ps    105.4, 26.7 ps
+Static IR drop              2.02%             2.02%             not run           2.24%
+Power at the workload       73.0 mW           73.5 mW           not run           81.1 mW
+==========================  ================  ================  ================  ================
+
 Own checks
 ----------
 
