@@ -127,4 +127,6 @@ Not run: a release run from ``cef3fe4`` itself, and any use of the views
 at a chip level. CI (``.ci/run``) passed on ``06889e3`` in a fresh clone
 with an empty home folder, in 12 minutes 28 seconds; its early sign-off
 of both grades read SIGNOFF PARTIAL with 4 checks passed each, and the
-mutant draw in it read open.
+mutant draw in it read open. It passed again on ``be97928``, which adds
+the correlation fix and the documents, in 10 minutes 57 seconds. Later
+commits add run records only.
