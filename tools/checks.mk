@@ -22,5 +22,8 @@ EQUIVALENCE_RUN = tools/equivalence.sh
 BENCH_SIMULATE = $(SIMULATOR) sim --threads 1 --seed 1 --timescale 1ns/1ps --top coronet_pua_tb --top hunt_probe
 BENCH_JOBS := 8
 
+# Bench runs with the trace of the outputs as a second top module, for the survivors of sign-off's mutant draw
+TRACE_SIMULATE = $(SIMULATOR) sim --threads 1 --seed 1 --timescale 1ns/1ps --top coronet_pua_tb --top port_trace
+
 # Proof that a surviving mutant of the ingress equals the ingress from reset
 MUTANT_PROOF_RESET := tools/mutant_equivalence.sh
