@@ -34,12 +34,13 @@ SPECIFICATION := doc/specification.rst
 
 checks: check-layout-rules check-utilization check-clock-tree check-slvt check-scan-shift check-reset-x \
     ci-equivalence check-equivalence-final check-abstract views-correlation views-correlation-1ghz check-hunt-stall \
-    check-hunt-mutants check-hunt-900
+    check-hunt-mutants check-hunt-900 check-survivors
 
 # Run every check on its planted fault, each of which must fail
 BAD_CHECKS ?= check-layout-rules-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-scan-shift-bad \
     check-reset-x-bad check-equivalence-bad check-equivalence-final-bad check-abstract-bad views-correlation-bad \
-    check-hunt-stall-bad check-hunt-mutants-bad
+    check-hunt-stall-bad check-hunt-mutants-bad check-survivors-bad check-survivors-proof-bad \
+    check-mutant-proof-cut-bad
 checks-bad:
 	mkdir -p $(CHECKS)/bad
 	for check in $(BAD_CHECKS); do \
@@ -254,3 +255,41 @@ check-hunt-mutants-bad:
 	    'why = "planted: not equivalent"' > $(CHECKS)/bad/mutants.toml
 	python3 scripts/hunt_mutants.py mutants $(HUNT_CHECK_ARGS) $(HUNT_PROOFS) --out $(CHECKS)/bad/hunt_mutants \
 	    --mutants $(CHECKS)/bad/mutants.toml --runs smoke | tee $(CHECKS)/bad/hunt_mutants.txt
+
+# Survivors of sign-off's mutant draw, whose proofs sign-off can't decide on this block: each is settled as
+# tests/survivors.toml lists it, by a proof of equivalence or by a trace of the outputs in every bench run
+.PHONY: check-survivors check-survivors-bad check-survivors-proof-bad check-mutant-proof-cut-bad
+SURVIVOR_ARGS = --command "$(TRACE_SIMULATE)" --design $(HUNT_DESIGN) --source . --probe scripts/port_trace.sv \
+    --jobs $(BENCH_JOBS) --prove induction="python3 scripts/mutant_proof.py"
+check-survivors:
+	mkdir -p $(CHECKS)
+	python3 scripts/survivors.py $(SURVIVOR_ARGS) --mutants tests/survivors.toml --out $(CHECKS)/survivors \
+	    | tee $(CHECKS)/survivors.txt
+
+# Expected to fail: the close-stage survivor listed as equal at the ports
+check-survivors-bad:
+	mkdir -p $(CHECKS)/bad
+	sed -e 's/^trace = "differs"/trace = "equal"/' -e '/^differs_only/d' tests/survivors.toml \
+	    > $(CHECKS)/bad/survivors_equal.toml
+	python3 scripts/survivors.py $(SURVIVOR_ARGS) --mutants $(CHECKS)/bad/survivors_equal.toml \
+	    --only close_gate_stall --out $(CHECKS)/bad/survivors_equal | tee $(CHECKS)/bad/survivors_equal.txt
+
+# Expected to fail: the same survivor listed with a proof, which must find the outputs apart
+check-survivors-proof-bad:
+	mkdir -p $(CHECKS)/bad
+	sed -e 's/^trace = "differs"/proof = "induction"/' -e '/^differs_only/d' tests/survivors.toml \
+	    > $(CHECKS)/bad/survivors_proof.toml
+	python3 scripts/survivors.py $(SURVIVOR_ARGS) --mutants $(CHECKS)/bad/survivors_proof.toml \
+	    --only close_gate_stall --out $(CHECKS)/bad/survivors_proof | tee $(CHECKS)/bad/survivors_proof.txt
+
+# Expected to fail: a planted mutant that also writes the bucket RAM in a stall, proved with the RAM cut as the
+# bank's survivor is; the claim on the shared RAM's pins must fail
+check-mutant-proof-cut-bad:
+	mkdir -p $(CHECKS)/bad/cut
+	printf '%s\n' '[[mutant]]' 'name = "bucket_write_on_stall"' 'file = "rtl/cp_head_bank.sv"' \
+	    'find = ".wen   (advance & upd_valid),"' 'replace = ".wen   (upd_valid),"' 'breaks = "planted"' \
+	    > $(CHECKS)/bad/cut/mutants.toml
+	printf '%s\n' '[proof.bucket_write_on_stall]' 'depth = 8' 'cut = ["u_ram"]' > $(CHECKS)/bad/cut/proofs.toml
+	python3 scripts/mutant_proof.py --source . --mutants $(CHECKS)/bad/cut/mutants.toml \
+	    --proofs $(CHECKS)/bad/cut/proofs.toml --name bucket_write_on_stall --out $(CHECKS)/bad/cut/proof \
+	    | tee $(CHECKS)/bad/mutant_proof_cut.txt

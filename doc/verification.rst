@@ -90,30 +90,77 @@ row holds only one to three of their bytes (tail run), checks the rule of
 review row R8 that such a row never verifies the four-byte minimum. It
 kills no drawn mutant, because the drawn one sits on byte 6.
 
-The five survivors change no output by the reasoning below. None is
-proved: the check's own proofs stop at their CPU limit on a block of this
-size, and ``patience = 4`` did not lengthen them.
+Sign-off's check replaces a mutant that a proof shows to change no output,
+and counts one whose proof it can't decide as a survivor. On this block none
+of the five survivors' proofs ended: each proof command runs under a CPU
+limit of 20 s, at ``patience = 1`` and at ``patience = 4`` alike, though the
+check's help has patience multiply every tool's time-out. The item therefore
+stands in ``signoff/pending`` as a tool row, and the own check
+``make check-survivors`` stands in for the proofs. It takes each survivor
+from ``tests/survivors.toml``, written again as one text change, and settles
+it as listed: by a proof at the ports of the changed module from reset
+(``scripts/mutant_proof.py`` with the recipe of the same name in
+``tests/mutant_proofs.toml``), or by a trace of every output in every cycle
+of the twelve bench runs, compared with the design's (``scripts/survivors.py``
+with the probe ``scripts/port_trace.sv``). A trace is evidence from those
+runs only.
 
 ======================================== =================================================
-Survivor                                 Why no test at the ports shows it
+Survivor                                 Settled by ``make check-survivors``
 ======================================== =================================================
-``cp_head_bank``: empty-way test stuck   An empty way holds position 4,095, which the
-at true (bank 2)                         lookup stage's ``c < p`` already excludes. The
-                                         logic is redundant, as in 1.x.
-``cp_match_lane``: bit 2 of the phase    It moves the mask of byte 6 only, for phases 12
-stuck at 0 in byte 6's row-end mask      and 13, where byte 4 is already masked, so the
-(lane 3)                                 length never changes, as in 1.x.
-``cp_token_enc``: open-stage gate not    The gated registers are loaded at each sector's
-enabled in reset                         first word, before they are read, as in 1.x.
-``cp_token_enc``: close-stage gate       Its registers load the same values between beats,
-enable stuck at 1                        because every input of them changes only on a
-                                         beat. As in 1.x.
-``cp_ingress``: bit 0 of the drain       It issues 24 drain beats where 25 are planned. A
-count's constant inverted                probe of the smoke run saw the sector's last
+``cp_head_bank``: empty-way test stuck   Proved equal. An empty way holds position 4,095,
+at true (bank 2)                         which the lookup stage's ``c < p`` already
+                                         excludes; the test's register is loaded with the
+                                         position. The proof changes every way of the
+                                         module at once and shares the bucket RAM between
+                                         the two copies, with its pins proved equal.
+``cp_match_lane``: bit 2 of the phase    Proved equal. It moves the mask of byte 6 only,
+stuck at 0 in byte 6's row-end mask      for phases 12 and 13, where byte 4 is already
+(lane 3)                                 masked, so the length never changes. The history
+                                         RAM is shared as above.
+``cp_token_enc``: open-stage gate not    Proved equal at the encoder's ports, with
+enabled in reset                         ``enc_desc`` compared where ``enc_first`` is high:
+                                         the registers are loaded with each sector's first
+                                         word, before its first flag reaches
+                                         ``enc_first``. That the packer reads the geometry
+                                         fields only under ``enc_first`` (its
+                                         ``last_index`` register) is read from the source,
+                                         not proved. The proof takes the encoder's inputs
+                                         and reset as changing only on the clock's rising
+                                         edge, as the registers that drive them do.
+``cp_token_enc``: close-stage gate       Not equivalent, a real survivor. The registers
+enable stuck at 1                        load the same values as at the beat, but earlier:
+                                         while the pipeline stalls with a sector's last
+                                         word at the encoder. ``map_data`` follows the
+                                         address register in every cycle, so it shows the
+                                         next record's address early, while ``map_valid``
+                                         is low. In four of the twelve runs (backpressure,
+                                         tail, both random runs) the trace differs in 14
+                                         lines, all with ``map_valid`` low. The bench reads
+                                         ``map_data`` only with ``map_valid``, as the
+                                         interface defines it, and the bench is locked.
+                                         Release 1.x listed this survivor as equivalent by
+                                         reasoning; that reasoning missed ``map_data``.
+``cp_ingress``: bit 0 of the drain       Trace equal in all twelve runs, not proved. It
+count's constant inverted                issues 24 drain beats where 25 are planned. A
+                                         probe of the smoke run saw the sector's last
                                          beat reach the packer 16 beats after word 1,023,
-                                         with 11 drain beats still to come, so one fewer
-                                         moves nothing but empty beats.
+                                         so one fewer drain beat moves nothing but empty
+                                         beats. The change reaches the whole pipeline,
+                                         which no proof here covers.
 ======================================== =================================================
+
+So three of the five survivors are proved to change no output, and the
+draw's 30 hold at least three that can't be caught. Sign-off would have
+drawn replacements for proved mutants; the own check draws none, so it
+gives no count against the bar of 26.
+
+The check is seen to fail on planted faults: the close-stage survivor listed
+as equal at the ports (``make check-survivors-bad``), the same survivor
+listed with a proof, which ends with the outputs apart
+(``make check-survivors-proof-bad``), and a planted mutant that also writes
+the bucket RAM in a stall, whose proof with the RAM shared fails on the RAM's
+pins (``make check-mutant-proof-cut-bad``).
 
 The control draw's two survivors are those of 1.x: the flag column's
 reset in ``cp_unit_fifo`` (only entries written since the reset are read)

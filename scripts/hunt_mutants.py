@@ -181,6 +181,17 @@ def mutate(mutant, source_root, folder):
     return os.path.normpath(original), os.path.abspath(mutated)
 
 
+def run_mutant(mutant, args, models, files, runs, folder):
+    """Write the mutant's file into its folder and run every bench run on it; return {run: (passed, text)}."""
+    original, mutated = mutate(mutant, args.source, folder)
+    mutated_files = [mutated if os.path.normpath(name) == original else name for name in files]
+    if mutated not in mutated_files:
+        raise Undecided(f"mutant {mutant['name']}: {original} is not among the design's files")
+    mutant_sources = os.path.join(folder, "sources.f")
+    write_sources(mutant_sources, models, mutated_files, os.path.abspath(args.probe))
+    return run_all(args.command, mutant_sources, runs, folder, args.timeout, args.jobs)
+
+
 def read_mutants(path):
     listing = tomllib.load(open(path, "rb"))
     if set(listing) != {"mutant"} or not listing["mutant"]:
@@ -191,8 +202,8 @@ def read_mutants(path):
     return listing["mutant"]
 
 
-def prove(mutant, commands, args, folder):
-    """Run the proof that a mutant names; True only where the proof command exits 0."""
+def run_proof(mutant, commands, args, folder):
+    """Run the proof that a mutant names; return (passed, its last line). Only exit 0 is a proof."""
     kind = mutant["proof"]
     if kind not in commands:
         raise Undecided(f"mutant {mutant['name']} names proof '{kind}', for which make gives no command")
@@ -203,12 +214,17 @@ def prove(mutant, commands, args, folder):
         result = subprocess.run(words, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                 timeout=args.proof_timeout)
     except subprocess.TimeoutExpired:
-        print(f"hunt_mutants:     proof '{kind}' reached the time limit of {args.proof_timeout} s")
-        return False
+        return False, f"proof '{kind}' reached the time limit of {args.proof_timeout} s"
     open(log, "w").write(result.stdout)
     lines = [line for line in result.stdout.splitlines() if line.strip()]
-    print(f"hunt_mutants:     proof '{kind}': {lines[-1] if lines else 'no output'}")
-    return result.returncode == 0
+    return result.returncode == 0, f"proof '{kind}': {lines[-1] if lines else 'no output'}"
+
+
+def prove(mutant, commands, args, folder):
+    """Run the proof that a mutant names; True only where the proof command exits 0."""
+    passed, reason = run_proof(mutant, commands, args, folder)
+    print(f"hunt_mutants:     {reason}")
+    return passed
 
 
 def apply(args):
@@ -239,13 +255,7 @@ def mutants(args):
         folder = os.path.join(args.out, mutant["name"])
         if os.path.isdir(folder):
             shutil.rmtree(folder)
-        original, mutated = mutate(mutant, args.source, folder)
-        mutated_files = [mutated if os.path.normpath(name) == original else name for name in files]
-        if mutated not in mutated_files:
-            raise Undecided(f"mutant {mutant['name']}: {original} is not among the design's files")
-        mutant_sources = os.path.join(folder, "sources.f")
-        write_sources(mutant_sources, models, mutated_files, os.path.abspath(args.probe))
-        results = run_all(args.command, mutant_sources, runs, folder, args.timeout, args.jobs)
+        results = run_mutant(mutant, args, models, files, runs, folder)
         killers = [name for name, _ in runs if not results[name][0]]
         rows.append((mutant["name"], killers))
         verdict = f"killed by {len(killers)} of {len(runs)} runs: {', '.join(killers)}" if killers else "SURVIVED"

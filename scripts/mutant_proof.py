@@ -68,6 +68,33 @@ endmodule
 """
 
 
+# With registered_inputs, the reset and the free inputs change only in the step in which the clock rises, as the
+# outputs of registers on that clock do; the flops of the copies sample them at the next rising edge, and the
+# clock gates' latches see the same values in the low phase between
+ENVIRONMENT_HELD = """\
+module fv_env (input rst_free, output reg clk, output rst_n, output check);
+  reg [1:0] step = 2'd0;
+  reg rst_held;
+  initial clk = 1'b0;
+
+  always @($global_clock) begin
+    clk <= !clk;
+    if (!clk) rst_held <= rst_free;
+    if (step != 2'd3) step <= step + 2'd1;
+  end
+
+  assign rst_n = (step >= 2'd2) ? rst_held : 1'b0;
+  assign check = (step != 2'd0);
+endmodule
+
+module fv_hold #(parameter WIDTH = 1) (input clk, input [WIDTH-1:0] free, output reg [WIDTH-1:0] held);
+  always @($global_clock) begin
+    if (!clk) held <= free;
+  end
+endmodule
+"""
+
+
 class Refused(Exception):
     pass
 
@@ -104,7 +131,8 @@ def find_recipe(path, name):
         raise Refused(f"{path} is missing")
     recipes = load_toml(path).get("proof", {})
     recipe = recipes.get(name, {})
-    unknown = set(recipe) - {"except", "invariants", "depth"}
+    unknown = set(recipe) - {"except", "invariants", "depth", "same_start", "outputs_when", "registered_inputs",
+                             "cut"}
     if unknown:
         raise Refused(f"recipe {name} in {path} has unknown keys {sorted(unknown)}")
     excepted = recipe.get("except", [])
@@ -114,7 +142,19 @@ def find_recipe(path, name):
     depth = recipe.get("depth")
     if depth is not None and (not isinstance(depth, int) or depth < 1):
         raise Refused(f"recipe {name} in {path}: depth must be a positive integer")
-    return name in recipes, excepted, invariants, depth
+    same_start = recipe.get("same_start", False)
+    if not isinstance(same_start, bool):
+        raise Refused(f"recipe {name} in {path}: same_start must be true or false")
+    outputs_when = recipe.get("outputs_when", {})
+    if not isinstance(outputs_when, dict) or not all(isinstance(v, str) and v for v in outputs_when.values()):
+        raise Refused(f"recipe {name} in {path}: outputs_when must map outputs to conditions")
+    registered_inputs = recipe.get("registered_inputs", False)
+    if not isinstance(registered_inputs, bool):
+        raise Refused(f"recipe {name} in {path}: registered_inputs must be true or false")
+    cut = recipe.get("cut", [])
+    if not isinstance(cut, list) or not all(isinstance(x, str) and re.fullmatch(r"[A-Za-z_]\w*", x) for x in cut):
+        raise Refused(f"recipe {name} in {path}: cut must be a list of instance names")
+    return name in recipes, excepted, invariants, depth, same_start, outputs_when, registered_inputs, cut
 
 
 def design_files(source):
@@ -134,8 +174,63 @@ def design_files(source):
     return files
 
 
-def write_copies(source, mutant, out):
-    """Write the original and the mutated module under new names; return (module, file, copy a, copy b)."""
+PORT = re.compile(r"\b(input|output)\s+(?:logic\s*)?(\[[^\]]+\]\s*)?([A-Za-z_]\w*)")
+
+
+def cut_instances(files, texts, cut, out):
+    """Cut each named instance (a RAM wrapper) out of both copies, so that both see one RAM.
+
+    In copy a the instance keeps its module, under a new name. In copy b its outputs are those of copy a's
+    instance, so both copies read one RAM, and each input pin of the two instances is claimed equal: pins that
+    are equal in every cycle would give two real RAMs, started alike, the same outputs. Return the texts of the
+    copies, the new files and {instance: [input ports]}."""
+    sources = {}
+    for path in files:
+        for match in MODULE.finditer(open(path).read()):
+            sources[match.group(2)] = path
+    extra = []
+    inputs = {}
+    texts = dict(texts)
+    for instance in cut:
+        pattern = re.compile(rf"^(\s*)([A-Za-z_]\w*)(\s+){re.escape(instance)}(\s*\()", re.M)
+        found = pattern.findall(texts[COPY_A])
+        if len(found) != 1:
+            raise Refused(f"instance {instance} to cut occurs {len(found)} times in the module, not once")
+        wrapper = found[0][1]
+        if wrapper not in sources:
+            raise Refused(f"module {wrapper} of instance {instance} is in no source file")
+        body = open(sources[wrapper]).read()
+        header = re.search(rf"\bmodule\s+{wrapper}\s*\((.*?)\);", body, re.S)
+        if not header:
+            raise Refused(f"can't read the port list of module {wrapper}")
+        ports = PORT.findall(header.group(1))
+        if not ports or not any(direction == "output" for direction, _, _ in ports):
+            raise Refused(f"module {wrapper} has no ports that can be read")
+        inputs[instance] = [name for direction, _, name in ports if direction == "input"]
+        names = {suffix: f"fv_cut_{instance}_{suffix}" for suffix in (COPY_A, COPY_B)}
+        copy_a = re.sub(rf"\bmodule\s+{wrapper}\b", f"module {names[COPY_A]}", body, count=1)
+        outputs = [f"  assign {name} = fv_miter.{COPY_A}.{instance}.{name};"
+                   for direction, _, name in ports if direction == "output"]
+        copy_b = "\n".join([f"// {instance} cut out of copy b: its outputs are copy a's, written by scripts/mutant_proof.py",
+                            f"module {names[COPY_B]} ({header.group(1)});"] + outputs + ["endmodule", ""])
+        # The copies are first elaborated alone, to list their registers, where copy a's instance can't be named
+        listing = "\n".join([f"// {instance} cut out of copy b, for the register listing only",
+                             f"module {names[COPY_B]} ({header.group(1)});"]
+                            + [f"  assign {name} = '0;" for direction, _, name in ports if direction == "output"]
+                            + ["endmodule", ""])
+        open(os.path.join(out, f"{names[COPY_B]}_listing.sv"), "w").write(listing)
+        for suffix, text in ((COPY_A, copy_a), (COPY_B, copy_b)):
+            path = os.path.join(out, f"{names[suffix]}.sv")
+            open(path, "w").write(text)
+            extra.append(path)
+            texts[suffix] = pattern.sub(lambda m: m.group(1) + names[suffix] + m.group(3) + instance + m.group(4),
+                                        texts[suffix], count=1)
+    return texts, extra, inputs
+
+
+def write_copies(source, mutant, out, files=(), cut=()):
+    """Write the original and the mutated module under new names; return (module, file, copy a, copy b, files of
+    the cut instances, {cut instance: its inputs})."""
     original = os.path.normpath(os.path.join(source, mutant["file"]))
     if not os.path.isfile(original):
         raise Refused(f"{original}, the mutant's file, is missing")
@@ -148,8 +243,9 @@ def write_copies(source, mutant, out):
     if len(modules) != 1:
         raise Refused(f"{original} declares {len(modules)} modules, not one")
     module = modules[0][1]
+    texts, extra, cut_inputs = cut_instances(files, {COPY_A: text, COPY_B: mutated}, cut, out)
     copies = []
-    for suffix, body in ((COPY_A, text), (COPY_B, mutated)):
+    for suffix, body in ((COPY_A, texts[COPY_A]), (COPY_B, texts[COPY_B])):
         renamed, count = MODULE.subn(lambda m: m.group(1) + f"{module}_fv_{suffix}", body, count=1)
         renamed = re.sub(rf"\bendmodule\s*:\s*{module}\b", f"endmodule : {module}_fv_{suffix}", renamed)
         if count != 1 or len(MODULE.findall(renamed)) != 1:
@@ -157,7 +253,7 @@ def write_copies(source, mutant, out):
         path = os.path.join(out, f"{module}_fv_{suffix}.sv")
         open(path, "w").write(renamed)
         copies.append(path)
-    return module, original, copies[0], copies[1]
+    return module, original, copies[0], copies[1], extra, cut_inputs
 
 
 def run_logged(words, log, timeout, cwd=None):
@@ -206,7 +302,13 @@ def read_netlists(files, copies, module, out, timeout):
                     and tuple(bits) not in claimed:
                 registers[wire] = len(bits)
                 claimed.add(tuple(bits))
-        result[suffix] = (ports, registers)
+        # Memories (the RAM models) are claimed word by word, since their contents are state as well
+        memories = {name: (info["start_offset"], info["size"], info["width"])
+                    for name, info in body.get("memories", {}).items() if not info.get("hide_name")}
+        hidden = [name for name, info in body.get("memories", {}).items() if info.get("hide_name")]
+        if hidden:
+            raise Refused(f"module {name} holds memories without a name, which can't be claimed: {hidden}")
+        result[suffix] = (ports, registers, memories)
     return result
 
 
@@ -219,11 +321,14 @@ def reference(copy, wire):
     return f"{copy}.{wire}"
 
 
-def write_miter(out, module, ports, registers, excepted, invariants):
+def write_miter(out, module, ports, registers, memories, excepted, invariants, same_start, outputs_when,
+                registered_inputs):
     """Write the miter; return its path and {line: what the assertion on that line says}.
 
-    Both copies get the same free inputs, clock and reset, with scan_en low. The miter holds no assume: every
-    register equality and invariant is asserted, so a wrong one can only make the proof fail."""
+    Both copies get the same free inputs, clock and reset, with scan_en low. Every register equality and
+    invariant is asserted, so a wrong one can only make the proof fail. The only assume is that of same_start,
+    in step 0: both copies start from one state, every register and memory word equal, which no later step
+    can meet again since the step counter only counts up."""
     inputs = [(name, width) for name, direction, width in ports if direction == "input"]
     outputs = [(name, width) for name, direction, width in ports if direction == "output"]
     others = [name for name, direction, _ in ports if direction not in ("input", "output")]
@@ -235,6 +340,9 @@ def write_miter(out, module, ports, registers, excepted, invariants):
             raise Refused(f"module {module} has no input {needed}")
     if not outputs:
         raise Refused(f"module {module} has no outputs")
+    unknown = sorted(set(outputs_when) - {name for name, _ in outputs})
+    if unknown:
+        raise Refused(f"outputs_when names {', '.join(unknown)}, which are not outputs of {module}")
     free = [(name, width) for name, width in inputs if name not in (CLOCK, RESET) + TIED_LOW]
 
     lines = ["// Miter of the original module (a) and the mutant (b), written by scripts/mutant_proof.py", "",
@@ -246,11 +354,22 @@ def write_miter(out, module, ports, registers, excepted, invariants):
     lines += [entry + ("," if index < len(header) - 1 else "") for index, entry in enumerate(header)]
     lines += [");", "  logic clk, rst_n, check;", "",
               "  fv_env u_env (.rst_free(rst_free), .clk(clk), .rst_n(rst_n), .check(check));", ""]
+    if registered_inputs and free:
+        total = sum(width for _, width in free)
+        bus = ", ".join(name for name, _ in free)
+        held = ", ".join(f"{name}_held" for name, _ in free)
+        lines[lines.index("module fv_miter (") - 1:lines.index("module fv_miter (") - 1] = [
+            "(* blackbox *)",
+            "module fv_hold #(parameter WIDTH = 1) (input logic clk, input logic [WIDTH-1:0] free,",
+            "                                       output logic [WIDTH-1:0] held);",
+            "endmodule", ""]
+        lines += [f"  logic [{width - 1}:0] {name}_held;" for name, width in free]
+        lines += [f"  fv_hold #(.WIDTH({total})) u_hold (.clk(clk), .free({{{bus}}}), .held({{{held}}}));", ""]
     for name, width in outputs:
         lines.append(f"  logic [{width - 1}:0] {COPY_A}_{name}, {COPY_B}_{name};")
     for suffix in (COPY_A, COPY_B):
         connections = [f".{CLOCK}({CLOCK})", f".{RESET}({RESET})"] + [f".{name}(1'b0)" for name in TIED_LOW]
-        connections += [f".{name}({name})" for name, _ in free]
+        connections += [f".{name}({name}_held)" if registered_inputs else f".{name}({name})" for name, _ in free]
         connections += [f".{name}({suffix}_{name})" for name, _ in outputs]
         lines += ["", f"  {module}_fv_{suffix} {suffix} ("]
         lines += [f"    {entry}" + ("," if index < len(connections) - 1 else "")
@@ -264,25 +383,44 @@ def write_miter(out, module, ports, registers, excepted, invariants):
         claims[len(lines)] = what
 
     for name, _ in outputs:
-        claim(f"{COPY_A}_{name} == {COPY_B}_{name}", f"output {name} equal")
+        if name in outputs_when:
+            condition = outputs_when[name]
+            claim(f"!({condition}) || ({COPY_A}_{name} == {COPY_B}_{name})", f"output {name} equal where {condition}")
+        else:
+            claim(f"{COPY_A}_{name} == {COPY_B}_{name}", f"output {name} equal")
     for wire in sorted(registers):
         # A register that is an output is compared as one already
         if wire not in excepted and wire not in dict(outputs):
             claim(f"{reference(COPY_A, wire)} == {reference(COPY_B, wire)}", f"register {wire} equal")
+    for memory, (start, size, _) in sorted(memories.items()):
+        if memory not in excepted:
+            for word in range(start, start + size):
+                claim(f"{reference(COPY_A, f'{memory}[{word}]')} == {reference(COPY_B, f'{memory}[{word}]')}",
+                      f"memory {memory} word {word} equal")
     for expression in invariants:
         claim(expression, f"invariant {expression}")
-    lines += ["    end", "  end", "endmodule", ""]
+    lines += ["    end"]
+    if same_start:
+        lines += ["    else begin"]
+        for wire in sorted(registers):
+            lines.append(f"      assume ({reference(COPY_A, wire)} == {reference(COPY_B, wire)});")
+        for memory, (start, size, _) in sorted(memories.items()):
+            for word in range(start, start + size):
+                lines.append(f"      assume ({reference(COPY_A, f'{memory}[{word}]')} == "
+                             f"{reference(COPY_B, f'{memory}[{word}]')});")
+        lines += ["    end"]
+    lines += ["  end", "endmodule", ""]
     path = os.path.join(out, "fv_miter.sv")
     open(path, "w").write("\n".join(lines))
     return path, claims
 
 
-def write_sby(out, files, depth, timeout):
+def write_sby(out, files, depth, timeout, registered_inputs=False):
     basenames = [os.path.basename(path) for path in files]
     if len(set(basenames)) != len(basenames):
         raise Refused("two source files share a name, and sby copies them into one folder")
     environment = os.path.join(out, "fv_env.v")
-    open(environment, "w").write(ENVIRONMENT)
+    open(environment, "w").write(ENVIRONMENT_HELD if registered_inputs else ENVIRONMENT)
     text = "\n".join([
         "[options]", "mode prove", f"depth {depth}", "multiclock on", f"timeout {timeout}", "",
         "[engines]", "smtbmc yices", "",
@@ -394,33 +532,61 @@ def main():
         started = time.monotonic()
         os.makedirs(args.out, exist_ok=True)
         mutant = find_mutant(args.mutants, args.name)
-        has_recipe, excepted, invariants, depth = find_recipe(os.path.normpath(args.proofs), args.name)
+        has_recipe, excepted, invariants, depth, same_start, outputs_when, registered_inputs, cut = \
+            find_recipe(os.path.normpath(args.proofs), args.name)
         depth = args.depth or depth or 6
         files = design_files(args.source)
-        module, original, copy_a, copy_b = write_copies(args.source, mutant, args.out)
+        module, original, copy_a, copy_b, cut_files, cut_inputs = write_copies(args.source, mutant, args.out, files,
+                                                                              cut)
         say(f"mutant {args.name} applied once to {original} (module {module})")
         open(os.path.join(args.out, "fv_cells.sv"), "w").write(CELL_MODEL)
-        netlists = read_netlists(files, (copy_a, copy_b), module, args.out, 300)
-        ports, registers = netlists[COPY_A]
-        ports_b, registers_b = netlists[COPY_B]
+        listing = [path[:-3] + "_listing.sv" if os.path.basename(path).startswith("fv_cut_")
+                   and path.endswith(f"_{COPY_B}.sv") else path for path in cut_files]
+        netlists = read_netlists(files + listing, (copy_a, copy_b), module, args.out, 300)
+        ports, registers, memories = netlists[COPY_A]
+        ports_b, registers_b, memories_b = netlists[COPY_B]
         if ports != ports_b:
             raise Refused("the mutant changes the module's ports")
+        for instance in cut:
+            for memory in [name for name in memories if name.startswith(instance + ".")]:
+                say(f"memory {memory} is in copy a only: instance {instance} is cut, and both copies read it")
+                del memories[memory]
+        if memories != memories_b:
+            raise Refused("the mutant changes the module's memories")
+        for instance, pins in sorted(cut_inputs.items()):
+            say(f"instance {instance} cut: copy b reads copy a's, and its input pins {', '.join(pins)} are "
+                f"asserted equal in both")
+            # One claim for all pins of the instance, since Yosys drops a claim of two nets that it can show equal
+            # by structure, such as a clock pin, and the judge counts dropped claims as failures
+            invariants = invariants + ["{" + ", ".join(f"{COPY_A}.{instance}.{pin}" for pin in pins) + "} == {"
+                                       + ", ".join(f"{COPY_B}.{instance}.{pin}" for pin in pins) + "}"]
         shared = {wire: width for wire, width in registers.items() if registers_b.get(wire) == width}
         for wire in sorted(set(registers) ^ set(registers_b)):
             say(f"register {wire} is in one copy only, and is left out of the register equalities")
-        missing = [pattern for pattern in excepted if not fnmatch.filter(shared, pattern)]
+        missing = [pattern for pattern in excepted if not fnmatch.filter(list(shared) + list(memories), pattern)]
         if missing:
             raise Refused(f"the recipe leaves out {', '.join(missing)}, which match no register of both copies")
-        left_out = sorted(wire for wire in shared if any(fnmatch.fnmatchcase(wire, p) for p in excepted))
+        left_out = sorted(wire for wire in list(shared) + list(memories)
+                          if any(fnmatch.fnmatchcase(wire, p) for p in excepted))
         say(f"{len(shared)} registers in both copies, each asserted equal"
             + (f" except {', '.join(left_out)}" if left_out else "") + " (registers that are outputs as outputs)")
         say(f"recipe: {'[proof.' + args.name + '] of ' + os.path.normpath(args.proofs) if has_recipe else 'none'}"
             f", {len(invariants)} invariants")
         for expression in invariants:
             say(f"  invariant {expression}")
-        miter, claims = write_miter(args.out, module, ports, shared, left_out, invariants)
-        sby = write_sby(args.out, files + [os.path.join(args.out, "fv_cells.sv"), copy_a, copy_b, miter], depth,
-                        args.timeout)
+        if memories:
+            say(f"{len(memories)} memories, each word asserted equal: "
+                + ", ".join(f"{name} ({size} words)" for name, (_, size, _) in sorted(memories.items())))
+        if same_start:
+            say("both copies start from one state: every register and memory word equal in step 0 (assumed)")
+        for output, condition in sorted(outputs_when.items()):
+            say(f"output {output} asserted equal only where {condition}")
+        if registered_inputs:
+            say("the reset and the free inputs change only as the clock rises, as registers on it do")
+        miter, claims = write_miter(args.out, module, ports, shared, memories, left_out, invariants, same_start,
+                                    outputs_when, registered_inputs)
+        sources = files + [os.path.join(args.out, "fv_cells.sv")] + cut_files + [copy_a, copy_b, miter]
+        sby = write_sby(args.out, sources, depth, args.timeout, registered_inputs)
         say(f"miter {miter}: {len(claims)} assertions; sby file {sby}, depth {depth} steps, multiclock")
         code, text = run_sby(args.out, sby, args.timeout)
         passed, reason = judge(args.out, code, text, claims, miter)
