@@ -52,12 +52,14 @@ Run                      Cells        Stage     clk_core WNS   clk_unit WNS   TN
 `signoff_2_0`_           31,194       sign-off  +0.004 ns      n/a            n/a       +0.013 ns   n/a       0       11,515 um2
 `release_2_0`_           31,194       sign-off  +0.004 ns      n/a            n/a       +0.013 ns   n/a       0       11,515 um2
 `worst_paths_1ghz`_      31,194       analysis  +0.060 ns      +0.597 ns      0         +0.013 ns   n/a       n/a     n/a
+`survivors_2_0`_         n/a          mutants   n/a            n/a            n/a       n/a         n/a       n/a     n/a
 =======================  ===========  ========  =============  =============  ========  ==========  ========  ======  ===========
 
 From ``closure_1ghz`` on, rows are timed at the 1 GHz grade (1.000 ns). Its first row is the folded
 1.1 RTL in the fixed outline, the next two the final 2.0 RTL placed and after the ECO stage, and
 ``signoff_2_0`` the 1 GHz sign-off of that layout, which is open on the mutant draw alone. Its worst
 setup slack is the reset bound to ``sec_ready`` (+0.004 ns), which the flow read at +0.014 ns.
+``survivors_2_0`` settles the five survivors of that mutant draw by the project's own proofs and traces.
 
 The two ``eco1_stage`` rows are the ECO stage on the routed 1.0 database and its sign-off run
 (``eco1_signoff``), whose configuration also judges the layout against its frozen start: 80 cells added,
@@ -98,3 +100,4 @@ final hold margin.
 .. _signoff_2_0: signoff_2_0.rst
 .. _release_2_0: release_2_0.rst
 .. _worst_paths_1ghz: worst_paths_1ghz.rst
+.. _survivors_2_0: survivors_2_0.rst

@@ -1,0 +1,98 @@
+Survivors of the 2.0 mutant draw
+================================
+
+Sign-off's mutant draw over all modules caught 25 of 30 at both grades of
+release 2.0, where the bar is 26 (``signoff_2_0``). These runs decided how
+the five survivors are settled and why the item is now a tool row of
+``signoff/pending``.
+
+Sign-off's proofs
+-----------------
+
+Sign-off replaces a mutant that its proof shows to change no output. On
+this block every survivor's proof stopped undecided. Each proof command in
+the check's logs (``mutants/proofs/proofN.log.cmd``) runs under
+``prlimit --cpu=20``, and the logs of the survivors' proofs are empty. The
+run with ``patience = 4`` in the configuration (``signoff_2_0``) gave the
+same limit, though the help of ``signoff`` says that patience multiplies
+every tool's time-out. A run of the mutant check alone on the build of
+``a01e888`` (``signoff 1.6d``, 1 GHz configuration, 191 s) drew the same
+30 and gave the same five survivors::
+
+    OPEN  mutants      1 of 2 items passed, 191 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+        note: survivors were not tried for differences that no output uses: the design is too large
+
+Sign-off's proofs were not run again by hand with another limit: the
+project does not run or test sign-off's own checks.
+
+The own check
+-------------
+
+``make check-survivors`` takes the five survivors from
+``tests/survivors.toml``, each written again as one text change, and
+settles each as listed. Its run on the sources of ``529af53`` (the
+mutant runner was then moved into ``scripts/hunt_mutants.py`` without a
+change in what it runs, and the two trace mutants were run again with the
+same result) took 10 minutes, almost all of it the encoder's proof::
+
+    survivors: the unmutated design passes all 12 runs; 110461 trace lines
+    survivors: close_gate_stall: the close-stage registers also load while the pipeline stalls with a sector's last word at the encoder
+    survivors:   every run passes; the outputs differ in 4 of 12 runs (backpressure, random_1, random_2, tail), 14 trace lines
+    survivors:     backpressure design: TRACE core 40402.000 ns sec_ready=1 map_valid=0 map_data=10a001bc000047d7d56f72b8
+    survivors:     backpressure mutant: TRACE core 40401.000 ns sec_ready=1 map_valid=0 map_data=10a001bc000047d7d56f72b8
+    survivors:   every differing line matches '^TRACE core \S+ ns sec_ready=[01] map_valid=0 '
+    survivors: drain_24: 24 drain beats follow a sector's last word or a flush marker, where 25 are planned
+    survivors:   every run passes, and the outputs equal the design's in every cycle of all 12 runs (evidence from these runs, not a proof)
+    survivors:   proof 'induction': mutant_proof: PASS empty_way_compare proved equivalent to cp_head_bank at its ports from reset by k-induction (depth 4 steps, 31 assertions, 5 s)
+    survivors:   proof 'induction': mutant_proof: PASS row_end_mask_byte6 proved equivalent to cp_match_lane at its ports from reset by k-induction (depth 4 steps, 16 assertions, 8 s)
+    survivors:   proof 'induction': mutant_proof: PASS open_gate_reset proved equivalent to cp_token_enc at its ports from reset by k-induction (depth 6 steps, 34 assertions, 598 s)
+    survivors: PASS 5 mutants settled as listed: empty_way_compare (proved), row_end_mask_byte6 (proved), open_gate_reset (proved), close_gate_stall (trace differs), drain_24 (trace equal)
+
+How the proofs got there:
+
+* The first proofs of the bank and lane survivors claimed the RAM models'
+  words equal in both copies and started both copies from one state. The
+  base case took over a minute a step and the induction timed out at 840 s.
+  With the RAM shared between the two copies and its pins claimed equal,
+  both proved in seconds. A claim for each pin failed the proof's own count
+  of assertions, because the synthesis front end drops a claim whose two
+  sides it can show to be one net (the clock pins); one claim over all pins
+  of an instance stays.
+* The encoder's proof needs its inputs and reset to change only as the
+  clock rises, as the registers that drive them do. With inputs free in
+  both clock phases, the reset can fall between the gate's latch and the
+  rising edge, which no register-driven reset does.
+* The close-stage survivor, proved at the encoder's ports, ends with a
+  counterexample on ``enc_desc`` in 3 s. Its trace then showed where the
+  difference leaves the block: ``map_data`` follows the encoder's address
+  register in every cycle, and the mutant loads it during a stall before
+  the sector's last beat. In the backpressure run one such stall lasts
+  690 ns, and the next record's address shows that long before
+  ``map_valid``. The verification document had listed this survivor, in
+  releases 1.x and 2.0, as equivalent by reasoning that missed ``map_data``.
+
+Planted faults, each of which must fail:
+
+=================================== ====================================================================
+Target                              Result
+=================================== ====================================================================
+``check-survivors-bad``             FAIL: the close-stage survivor listed as equal, outputs differ
+``check-survivors-proof-bad``       FAIL: the same listed with a proof, counterexample on ``enc_desc``
+``check-mutant-proof-cut-bad``      FAIL: a planted mutant that writes the bucket RAM in a stall,
+                                    counterexample on the shared RAM's pins
+``check-hunt-mutants-bad``          FAIL, as before the change to the proof script
+=================================== ====================================================================
+
+The hunt checks passed again with the changed proof script (25 of 27 hunt
+mutants killed, 2 proved).
+
+What it leaves
+--------------
+
+Three survivors are proved to change no output. The drain-count survivor is
+equal at the ports in every cycle of the twelve runs but not proved, since
+its change runs through the whole pipeline. The close-stage survivor is
+real and the locked bench can't see it. Sign-off would have replaced the
+proved mutants with new draws; the own check draws none, so it gives no
+count against the bar of 26, and the item stays open.
