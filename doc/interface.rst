@@ -271,6 +271,10 @@ Bits   Field        Meaning
 
 A record leaves when its sector is packed, before its bytes leave the
 FIFO. Records are at least several hundred core cycles apart at full rate.
+``map_data`` holds a record only in the cycle of its ``map_valid`` pulse.
+Between pulses it follows the packer's and the encoder's registers, so it
+may change in any cycle, and the next record's address can show there
+before its pulse. Read it only with ``map_valid``.
 
 Resets
 ------
