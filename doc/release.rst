@@ -18,12 +18,19 @@ open from the core synchronizer ahead of the reset tree. The specification's sec
 the interface document's section Release 2.0 at the ports what they change
 at the ports. The outline, pins and abstract are those of release 1.x.
 
-Release 2.0 is commit ``06889e3``, the one that the release run built, and
-it is not signed off: the mutant draw over all modules caught 25 of 30 at
-both grades, where the bar is 26. Commit ``cef3fe4`` changes only how the
-timing-model correlation reports a port group that sign-off keeps no path
-for, and later commits change documents and records. Two configurations
-judge the one database, each with the constraints of its grade:
+Release 2.0 is commit ``529af53``, the one that the last release run
+built, and it is not signed off: the mutant draw over all modules caught 25
+of 30 at both grades, where the bar is 26. The item stands in
+``signoff/pending`` as a tool item, since sign-off's proofs of the
+survivors stop at a CPU limit that its patience setting does not lengthen,
+and the own check ``make check-survivors`` stands in for those proofs:
+three survivors are proved equivalent, one is equal at the ports in every
+bench run, and one is real but shows only on ``map_data`` while
+``map_valid`` is low (verification document, section Mutants). The design,
+constraints and flow are those of ``06889e3``, the first release run's
+commit, which built the same routed DEF. Later commits change documents
+and records only. Two configurations judge the one database, each with the
+constraints of its grade:
 
 ================================== ============ ==================== ========================
 Configuration                      Core clock   Design description    Limits
@@ -36,8 +43,9 @@ Both include ``signoff/implementation.toml``, and every bench run of each
 runs at its core period. ``make release`` from a clean checkout rebuilds the
 block from the RTL to the views, runs ``signoff run --release`` on the 1 GHz
 configuration and then on the 900 MHz one, runs the project's own checks
-(both hunt checks at 1 GHz and again at 900 MHz, and the correlation of each
-grade's timing models with its own sign-off run), and then ``make
+(both hunt checks at 1 GHz and again at 900 MHz, the survivors of the
+mutant draw, and the correlation of each grade's timing models with its
+own sign-off run), and then ``make
 release-1.1``, which clones commit ``b6d108f`` (release 1.1) under
 ``build/release_1_1/src`` and runs that commit's own ``make release``; it
 must give two SIGNOFF PASS lines. The run is recorded in ``release_2_0``:
@@ -57,8 +65,9 @@ Bench                              16 of 16 items, 1,024 cycles a   16 of 16 ite
 Synthesized cells, cells after layout and SLVT share:
 22,694, 31,194 and 2.4%.
 Release 1.1 rebuilt from ``b6d108f``: SIGNOFF PASS for ``coronet_pua`` and
-for ``coronet_pua_eco1``. The make took 52 minutes 21 seconds and ended
-with exit status 2, on the mutant draw.
+for ``coronet_pua_eco1``. Every own check passed, the survivors check
+among them. The make took 63 minutes 36 seconds and ended with exit status
+2, on the mutant draw.
 
 ``make views`` writes the views of both grades into ``build/flow/views``
 with one manifest. The 900 MHz grade keeps the 1.x names

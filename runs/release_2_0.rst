@@ -123,10 +123,61 @@ figures of ``release_1_1`` (the ECO build's clock trees 300.3 and 117.5 ps
 of insertion, its hunt mutants 24 of 26 killed and 2 proved). The lock
 check had no locked copy beside the clone, as in the 2.0 run.
 
-Not run: a release run from ``cef3fe4`` itself, and any use of the views
-at a chip level. CI (``.ci/run``) passed on ``06889e3`` in a fresh clone
-with an empty home folder, in 12 minutes 28 seconds; its early sign-off
-of both grades read SIGNOFF PARTIAL with 4 checks passed each, and the
-mutant draw in it read open. It passed again on ``be97928``, which adds
-the correlation fix and the documents, in 10 minutes 57 seconds. Later
-commits add run records only.
+CI (``.ci/run``) passed on ``06889e3`` in a fresh clone with an empty home
+folder, in 12 minutes 28 seconds; its early sign-off of both grades read
+SIGNOFF PARTIAL with 4 checks passed each, and the mutant draw in it read
+open. It passed again on ``be97928``, which adds the correlation fix and the
+documents, in 10 minutes 57 seconds.
+
+Release run of ``529af53``
+--------------------------
+
+``make release`` ran again in a fresh clone of commit ``529af53``, which
+adds the own check of sign-off's mutant survivors (``survivors_2_0``) and
+lists the mutant draw in ``signoff/pending`` as a tool item. The design,
+constraints and flow are those of ``06889e3``. The make took 63 minutes
+36 seconds and ended with exit status 2. The routed DEF is the same file,
+byte for byte, as that of the ``06889e3`` run, and the verdicts and every
+figure of the table above came out the same::
+
+    SIGNOFF FAIL coronet_pua_1ghz (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL coronet_pua (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 506 s
+    FAIL  mutants      1 of 2 items passed, 532 s
+
+This time ``make checks`` ran to its end, and every own check passed::
+
+    layout_rules: PASS trunk_below_m5 0 reserved_track 0 unpadded 0
+    utilization: PASS utilization 0.521, target 0.50 +/- 0.10
+    clock_tree: PASS clk_core insertion_ps 296.4 skew_ps 45.4, clk_unit insertion_ps 105.4 skew_ps 26.7
+    slvt: PASS SLVT share at most 0.35: build/flow/synth/coronet_pua.v 0.007, build/flow/eco/coronet_pua.v 0.024
+    scan_shift: PASS 16 chains, 4764 flops, every pattern bit seen at scan_out
+    reset_x: PASS 0 unknown in 8427 samples after reset
+    equivalence: PASS EQUIVALENT 165 outputs and 1553 points compared, registers 4817 in the RTL and 4802 in the netlist
+    equivalence: PASS EQUIVALENT 165 outputs and 1553 points compared, registers 4817 in the RTL and 4802 in the netlist
+    abstract: PASS ports, pin table, supply pins, reserved tracks and coverage
+    correlation: PASS 30 slack figures and 4 insertions, 4 explained
+    correlation: PASS 30 slack figures and 4 insertions, 4 explained
+    hunt_stall: PASS run backpressure: 3 hunts, each with the packer stalled in half its cycles or more, and a first early sec_last held 17 cycles by a stalled packer
+    hunt_mutants: PASS 25 of 27 mutants killed, 2 proved equivalent (first_early_on_word_1023, reset_keeps_repeat)
+    hunt_stall: PASS run backpressure: 3 hunts, each with the packer stalled in half its cycles or more, and a first early sec_last held 17 cycles by a stalled packer
+    hunt_mutants: PASS 25 of 27 mutants killed, 2 proved equivalent (first_early_on_word_1023, reset_keeps_repeat)
+    survivors: PASS 5 mutants settled as listed: empty_way_compare (proved), row_end_mask_byte6 (proved), open_gate_reset (proved), close_gate_stall (trace differs), drain_24 (trace equal)
+
+The encoder's proof took 604 s of the survivors check. The same run rebuilt
+release 1.1 from ``b6d108f``, with the verdicts of the first run::
+
+    SIGNOFF PASS coronet_pua: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS coronet_pua_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release-1.1: PASS commit b6d108f7f5d257cceeb9dde33e27a81727b26fb7, both configurations SIGNOFF PASS
+
+CI (``.ci/run``) passed on ``c034a91``, which adds records and the
+interface document's note on ``map_data`` to ``529af53``, in a fresh clone
+with an empty home folder, in 11 minutes 1 second (CI PASS; the early
+sign-off of both grades SIGNOFF PARTIAL, the mutant draw open at 1 GHz,
+the netlist of global placement equal to the RTL, and the hunt checks
+passed). CI does not run the survivors check, whose encoder proof alone
+takes 10 minutes against CI's aim of 20 in all.
+
+Not run: any use of the views at a chip level, and the 1.1 layout's power
+and IR drop at 1 GHz.

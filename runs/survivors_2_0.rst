@@ -49,6 +49,9 @@ same result) took 10 minutes, almost all of it the encoder's proof::
     survivors:   proof 'induction': mutant_proof: PASS open_gate_reset proved equivalent to cp_token_enc at its ports from reset by k-induction (depth 6 steps, 34 assertions, 598 s)
     survivors: PASS 5 mutants settled as listed: empty_way_compare (proved), row_end_mask_byte6 (proved), open_gate_reset (proved), close_gate_stall (trace differs), drain_24 (trace equal)
 
+In the release run of ``529af53`` (``release_2_0``), from a clean clone, the
+check passed again with the same lines, the encoder's proof in 604 s.
+
 How the proofs got there:
 
 * The first proofs of the bank and lane survivors claimed the RAM models'
