@@ -48,24 +48,33 @@ Release 1.1 against release 2.0
 -------------------------------
 
 The 1.1 figures at 900 MHz are those of the 1.1 rebuild in this run (equal to
-``release_1_1``). At 1 GHz the 1.1
-layout was only timed, by ``scripts/time_layout.tcl`` with its release
-run's parasitics (``closure_1ghz``); its power and drop at the 1 GHz
-figures were not run.
+``release_1_1``). At 1 GHz the 1.1 layout was first timed by
+``scripts/time_layout.tcl`` with its release run's parasitics
+(``closure_1ghz``, -0.045 ns). Later, ``signoff run --only
+power,ir,slack`` judged the 1.1 layout of the ``529af53`` release run's
+1.1 rebuild at 1 GHz, from a configuration written for that run only in the
+clone of ``b6d108f`` and not committed: the 1.1 ECO configuration with the
+1 GHz limits, its design description at a 1.000 ns core period, and its
+functional constraints with the core period and the three bounds derived
+from it at 1,000 ps. It read 80.6 mW at the workload, 2.24% of static drop,
+and -0.042 ns of setup at SS on ``rst_core_n`` to ``sec_ready`` (2 of 181
+output endpoints miss, by 0.047 ns in all), with hold at FF +0.012 ns. The
+1 GHz column of 1.1 below takes its setup, TNS, drop and power from that
+run.
 
 ==========================  ================  ================  ================  ================
 Figure                      1.1, 900 MHz      2.0, 900 MHz      1.1, 1 GHz        2.0, 1 GHz
 ==========================  ================  ================  ================  ================
-Worst setup, SS             +0.069 ns         +0.115 ns         -0.045 ns         +0.004 ns
-TNS, SS                     0                 0                 not measured      0
+Worst setup, SS             +0.069 ns         +0.115 ns         -0.042 ns         +0.004 ns
+TNS, SS                     0                 0                 -0.047 ns         0
 Hold, FF                    +0.012 ns         +0.013 ns         +0.012 ns         +0.013 ns
 Cells in the layout         28,964            31,194            28,964            31,194
 SLVT share                  1.9%              2.4%              1.9%              2.4%
 Wire                        223,348 um        231,790 um        223,348 um        231,790 um
 clk_core insertion, skew    300.3, 48.9 ps    296.4, 45.4 ps    300.3, 48.9 ps    296.4, 45.4 ps
 clk_unit insertion, skew    117.5, 29.7 ps    105.4, 26.7 ps    117.5, 29.7 ps    105.4, 26.7 ps
-Static IR drop              2.02%             2.02%             not run           2.24%
-Power at the workload       73.0 mW           73.5 mW           not run           81.1 mW
+Static IR drop              2.02%             2.02%             2.24%             2.24%
+Power at the workload       73.0 mW           73.5 mW           80.6 mW           81.1 mW
 ==========================  ================  ================  ================  ================
 
 Own checks
@@ -179,5 +188,4 @@ the netlist of global placement equal to the RTL, and the hunt checks
 passed). CI does not run the survivors check, whose encoder proof alone
 takes 10 minutes against CI's aim of 20 in all.
 
-Not run: any use of the views at a chip level, and the 1.1 layout's power
-and IR drop at 1 GHz.
+Not run: any use of the views at a chip level.
