@@ -127,7 +127,10 @@ enabled in reset                         ``enc_desc`` compared where ``enc_first
                                          ``last_index`` register) is read from the source,
                                          not proved. The proof takes the encoder's inputs
                                          and reset as changing only on the clock's rising
-                                         edge, as the registers that drive them do.
+                                         edge, as the registers that drive them do. The
+                                         reset asserts at any time but is released just
+                                         after a rising edge, so the gates' latches and
+                                         the flops see one level in each cycle.
 ``cp_token_enc``: close-stage gate       Not equivalent, a real survivor. The registers
 enable stuck at 1                        load the same values as at the beat, but earlier:
                                          while the pipeline stalls with a sector's last

@@ -62,10 +62,13 @@ How the proofs got there:
   of assertions, because the synthesis front end drops a claim whose two
   sides it can show to be one net (the clock pins); one claim over all pins
   of an instance stays.
-* The encoder's proof needs its inputs and reset to change only as the
-  clock rises, as the registers that drive them do. With inputs free in
-  both clock phases, the reset can fall between the gate's latch and the
-  rising edge, which no register-driven reset does.
+* The encoder's proof was set up with its inputs and reset changing only
+  as the clock rises, as the registers that drive them do. With inputs free
+  in both clock phases, the reset could be released between the gate
+  latch's low phase and the rising edge, so that the latch sees it
+  asserted and the flops released; the synchronizer releases it only just
+  after a rising edge. That reasoning chose the setting; the proof was not
+  run without it.
 * The close-stage survivor, proved at the encoder's ports, ends with a
   counterexample on ``enc_desc`` in 3 s. Its trace then showed where the
   difference leaves the block: ``map_data`` follows the encoder's address
