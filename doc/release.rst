@@ -28,8 +28,8 @@ three survivors are proved equivalent, one is equal at the ports in every
 bench run, and one is real but shows only on ``map_data`` while
 ``map_valid`` is low (verification document, section Mutants). The design,
 constraints and flow are those of ``06889e3``, the first release run's
-commit, which built the same routed DEF. Later commits change documents
-and records only. Two configurations judge the one database, each with the
+commit, which built the same routed DEF. Later commits change documents,
+records and one comment in a proof recipe. Two configurations judge the one database, each with the
 constraints of its grade:
 
 ================================== ============ ==================== ========================
