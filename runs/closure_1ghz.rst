@@ -6,7 +6,7 @@ the RTL changes of release 2.0. Each row is the flow's own report at SS with
 5% OCV, the macros' 10% derate and the 1 GHz constraints
 (``CORE_PERIOD_PS`` at its default of 1000). Placed rows have ideal clocks
 and estimated wires, the clock tree row propagated clocks, and the routed
-rows laypnr's extraction. Every run used eight threads.
+rows the place-and-route tool's own extraction. Every run used eight threads.
 
 Before the RTL changes
 ----------------------
