@@ -186,6 +186,8 @@ with an empty home folder, in 11 minutes 1 second (CI PASS; the early
 sign-off of both grades SIGNOFF PARTIAL, the mutant draw open at 1 GHz,
 the netlist of global placement equal to the RTL, and the hunt checks
 passed). CI does not run the survivors check, whose encoder proof alone
-takes 10 minutes against CI's aim of 20 in all.
+takes 10 minutes against CI's aim of 20 in all. CI passed again on
+``bba81d4``, which adds records, documents and a recipe comment, in 9
+minutes 48 seconds.
 
 Not run: any use of the views at a chip level.
