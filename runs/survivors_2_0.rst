@@ -102,3 +102,21 @@ its change runs through the whole pipeline. The close-stage survivor is
 real and the locked bench can't see it. Sign-off would have replaced the
 proved mutants with new draws; the own check draws none, so it gives no
 count against the bar of 26, and the item stays open.
+
+The tool item tried again
+-------------------------
+
+The mutant check was run again on the sources of ``6e77200`` with the
+installed ``signoff 1.6d``, alone for each configuration (``--only
+mutants``), and once more for the 1 GHz configuration from an uncommitted
+copy of its configuration with ``patience = 4``. All three drew the same
+30 and 20 mutants and gave the same verdict::
+
+    coronet_pua_1ghz, patience 1 (281 s), coronet_pua, patience 1, and coronet_pua_1ghz, patience 4 (216 s):
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+        note: survivors were not tried for differences that no output uses: the design is too large
+        survivors 0, 1, 2, 4 and 5 (all): the same five as above
+
+Each of the 50 proof commands of the patience-4 run still carries
+``prlimit --cpu=20``, and the logs of the five survivors' proofs are empty.
+The item stays a tool row of ``signoff/pending`` for both configurations.
