@@ -188,6 +188,7 @@ the netlist of global placement equal to the RTL, and the hunt checks
 passed). CI does not run the survivors check, whose encoder proof alone
 takes 10 minutes against CI's aim of 20 in all. CI passed again on
 ``bba81d4``, which adds records, documents and a recipe comment, in 9
-minutes 48 seconds.
+minutes 48 seconds, and on ``b32cc4e``, which records the mutant check run
+again (``survivors_2_0``), in 11 minutes 19 seconds.
 
 Not run: any use of the views at a chip level.
