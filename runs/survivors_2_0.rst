@@ -120,3 +120,16 @@ copy of its configuration with ``patience = 4``. All three drew the same
 Each of the 50 proof commands of the patience-4 run still carries
 ``prlimit --cpu=20``, and the logs of the five survivors' proofs are empty.
 The item stays a tool row of ``signoff/pending`` for both configurations.
+
+Tried once more on the sources of ``6e8ae12`` (the same RTL, bench and
+cases as ``6e77200``), with ``signoff 1.6d`` installed unchanged since the
+runs above, alone for each configuration at patience 1, both runs side by
+side with their own output folders::
+
+    coronet_pua_1ghz (281 s) and coronet_pua (289 s):
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+        survivors 0, 1, 2, 4 and 5 (all): the same five as above
+
+All 50 proof commands of the 1 GHz run carry ``prlimit --cpu=20``, and the
+logs of the five survivors' proofs (``proof0``, ``proof1``, ``proof2``,
+``proof4``, ``proof5``) are empty again.
