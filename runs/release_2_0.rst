@@ -189,6 +189,8 @@ passed). CI does not run the survivors check, whose encoder proof alone
 takes 10 minutes against CI's aim of 20 in all. CI passed again on
 ``bba81d4``, which adds records, documents and a recipe comment, in 9
 minutes 48 seconds, and on ``b32cc4e``, which records the mutant check run
-again (``survivors_2_0``), in 11 minutes 19 seconds.
+again (``survivors_2_0``), in 11 minutes 19 seconds, and on ``66651d4``,
+which records it run once more, in 10 minutes 28 seconds (fresh clone,
+empty home).
 
 Not run: any use of the views at a chip level.
