@@ -133,3 +133,16 @@ side with their own output folders::
 All 50 proof commands of the 1 GHz run carry ``prlimit --cpu=20``, and the
 logs of the five survivors' proofs (``proof0``, ``proof1``, ``proof2``,
 ``proof4``, ``proof5``) are empty again.
+
+Tried a third time on the sources of ``4d529ba`` (the same RTL, bench and
+cases as ``6e8ae12``; ``signoff 1.6d``, installed unchanged since the runs
+above), alone for each configuration at patience 1 and for the 1 GHz one
+from the uncommitted copy of its configuration with ``patience = 4``, the
+three runs side by side with their own output folders::
+
+    coronet_pua (361 s), coronet_pua_1ghz (361 s) and coronet_pua_1ghz, patience 4 (362 s):
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+        survivors 0, 1, 2, 4 and 5 (all): the same five as above
+
+In both 1 GHz runs, all 50 proof commands carry ``prlimit --cpu=20``, and
+the logs of the five survivors' proofs are empty. The item stays a tool row.
