@@ -190,7 +190,8 @@ takes 10 minutes against CI's aim of 20 in all. CI passed again on
 ``bba81d4``, which adds records, documents and a recipe comment, in 9
 minutes 48 seconds, and on ``b32cc4e``, which records the mutant check run
 again (``survivors_2_0``), in 11 minutes 19 seconds, and on ``66651d4``,
-which records it run once more, in 10 minutes 28 seconds (fresh clone,
-empty home).
+which records it run once more, in 10 minutes 28 seconds, and on
+``78077f0``, which records its third retry, in 8 minutes 34 seconds (fresh
+clone, empty home, CI PASS).
 
 Not run: any use of the views at a chip level.
