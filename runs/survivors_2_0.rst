@@ -146,3 +146,19 @@ three runs side by side with their own output folders::
 
 In both 1 GHz runs, all 50 proof commands carry ``prlimit --cpu=20``, and
 the logs of the five survivors' proofs are empty. The item stays a tool row.
+
+Tried a fourth time on the sources of ``8f929ad`` (the same RTL, bench and
+cases as ``4d529ba``), on a machine laid anew, where ``signoff`` prints
+the same version, ``signoff 1.6d``. Alone for each configuration at
+patience 1 and for the 1 GHz one from the uncommitted copy of its
+configuration with ``patience = 4``, the three runs side by side with
+their own output folders::
+
+    coronet_pua (390 s), coronet_pua_1ghz (388 s) and coronet_pua_1ghz, patience 4 (387 s):
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+        note: survivors were not tried for differences that no output uses: the design is too large
+        survivors 0, 1, 2, 4 and 5 (all): the same five as above
+
+In all three runs, 50 of the 53 command files under ``mutants/proofs``
+(every proof command) carry ``prlimit --cpu=20``, and the logs of the five
+survivors' proofs are empty. The item stays a tool row.
