@@ -194,4 +194,37 @@ which records it run once more, in 10 minutes 28 seconds, and on
 ``78077f0``, which records its third retry, in 8 minutes 34 seconds (fresh
 clone, empty home, CI PASS).
 
+Release run of ``8f929ad``
+--------------------------
+
+``make release`` ran once more in a fresh clone of commit ``8f929ad`` on a
+machine laid anew, with an empty ``build/`` and the same tool versions
+(``tools/README.rst``) and ``signoff 1.6d``. Since ``529af53`` the commits
+change documents, records, one recipe comment and comments of the
+survivors' proof list; the design, constraints and flow are those of
+``06889e3``. The make took 83 minutes 42 seconds and ended with exit
+status 2. Every figure of the table above came out the same (1 GHz setup
++0.004 ns, hold at FF +0.013 ns, 81.05 mW, IR drop 2.24%; 900 MHz setup
++0.115 ns, 73.45 mW, IR drop 2.02%; 22,694 cells after synthesis, 31,194
+placed, 231,790 um of wire), and so did the verdicts::
+
+    SIGNOFF FAIL coronet_pua_1ghz (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL coronet_pua (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 673 s
+    FAIL  mutants      1 of 2 items passed, 640 s
+
+Every own check passed with the lines listed for the run of ``529af53``
+(the encoder's proof in 638 s), and release 1.1 was rebuilt from
+``b6d108f`` with the same verdicts::
+
+    SIGNOFF PASS coronet_pua: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS coronet_pua_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release-1.1: PASS commit b6d108f7f5d257cceeb9dde33e27a81727b26fb7, both configurations SIGNOFF PASS
+
+The views' manifest names the commit with a clean work tree. The SHA-256
+of the routed DEF (``build/flow/eco/coronet_pua.def``) is
+``5f77734beede93560ba1c365f3d56eb56af4f216c57410bb7763c3bf32e1290a``, for
+later runs to compare against; the earlier runs' files are gone with the
+old machine, so this run was compared with them by figures only.
+
 Not run: any use of the views at a chip level.
