@@ -192,7 +192,11 @@ minutes 48 seconds, and on ``b32cc4e``, which records the mutant check run
 again (``survivors_2_0``), in 11 minutes 19 seconds, and on ``66651d4``,
 which records it run once more, in 10 minutes 28 seconds, and on
 ``78077f0``, which records its third retry, in 8 minutes 34 seconds (fresh
-clone, empty home, CI PASS).
+clone, empty home, CI PASS). On the machine laid anew it passed on
+``7337088``, which records the fourth retry and the release run of
+``8f929ad``, in 15 minutes 7 seconds, the package installs included
+(fresh clone, empty home, CI PASS, the netlist of global placement equal
+to the RTL, the hunt checks passed).
 
 Release run of ``8f929ad``
 --------------------------
