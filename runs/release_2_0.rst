@@ -196,7 +196,10 @@ clone, empty home, CI PASS). On the machine laid anew it passed on
 ``7337088``, which records the fourth retry and the release run of
 ``8f929ad``, in 15 minutes 7 seconds, the package installs included
 (fresh clone, empty home, CI PASS, the netlist of global placement equal
-to the RTL, the hunt checks passed).
+to the RTL, the hunt checks passed). On the same machine it passed on
+``1eec99f``, which records the fifth retry and the release run of
+``24507fd``, in 13 minutes 49 seconds (fresh clone, empty home, CI PASS,
+the netlist of global placement equal to the RTL, the hunt checks passed).
 
 Release run of ``8f929ad``
 --------------------------
