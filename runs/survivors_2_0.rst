@@ -179,3 +179,21 @@ In all three runs, 50 of the 53 command files under ``mutants/proofs``
 carry ``prlimit --cpu=20``, and the logs of the five survivors' proofs
 (``proof0``, ``proof1``, ``proof2``, ``proof4``, ``proof5``) are empty.
 The item stays a tool row.
+
+Tried a sixth time on the sources of ``ddfab71`` (the same RTL, bench and
+cases as ``20f4d3c``; later commits change records only), on the same
+machine, with ``signoff 1.6d`` installed unchanged since the fifth try.
+Alone for each configuration at patience 1 and for the 1 GHz one from the
+uncommitted copy of its configuration with ``patience = 4``, the three runs
+side by side with their own output folders::
+
+    coronet_pua (362 s), coronet_pua_1ghz (363 s) and coronet_pua_1ghz, patience 4 (363 s):
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+        note: survivors were not tried for differences that no output uses: the design is too large
+        survivors 0, 1, 2, 4 and 5 (all): the same five as above
+
+The 30 and 20 mutants drawn are those of the fifth try, line for line in
+``mutants.csv``; only the run named as catching some of them differs,
+since the runs go side by side. In all three runs, 50 of the 53 command
+files under ``mutants/proofs`` carry ``prlimit --cpu=20``, and the logs of
+the five survivors' proofs are empty. The item stays a tool row.
