@@ -199,6 +199,9 @@ clone, empty home, CI PASS). On the machine laid anew it passed on
 to the RTL, the hunt checks passed). On the same machine it passed on
 ``1eec99f``, which records the fifth retry and the release run of
 ``24507fd``, in 13 minutes 49 seconds (fresh clone, empty home, CI PASS,
+the netlist of global placement equal to the RTL, the hunt checks passed),
+and on ``d55468a``, which records the sixth retry and the release run of
+``d903256``, in 12 minutes 21 seconds (fresh clone, empty home, CI PASS,
 the netlist of global placement equal to the RTL, the hunt checks passed).
 
 Release run of ``8f929ad``
