@@ -202,7 +202,10 @@ to the RTL, the hunt checks passed). On the same machine it passed on
 the netlist of global placement equal to the RTL, the hunt checks passed),
 and on ``d55468a``, which records the sixth retry and the release run of
 ``d903256``, in 12 minutes 21 seconds (fresh clone, empty home, CI PASS,
-the netlist of global placement equal to the RTL, the hunt checks passed).
+the netlist of global placement equal to the RTL, the hunt checks passed),
+and on ``1902545``, which records that CI run, in 11 minutes 28 seconds
+(fresh clone, empty home, CI PASS, the netlist of global placement equal
+to the RTL, the hunt checks passed).
 
 Release run of ``8f929ad``
 --------------------------
