@@ -208,7 +208,10 @@ and on ``1902545``, which records that CI run, in 11 minutes 28 seconds
 to the RTL, the hunt checks passed),
 and on ``fe74eec``, which records the seventh retry and the release run of
 ``0b85eac``, in 11 minutes 24 seconds (fresh clone, empty home, CI PASS,
-the netlist of global placement equal to the RTL, the hunt checks passed).
+the netlist of global placement equal to the RTL, the hunt checks passed),
+and on ``5247eb3``, which records that CI run, in 11 minutes 18 seconds
+(fresh clone, empty home, CI PASS, the netlist of global placement equal
+to the RTL, the hunt checks passed).
 
 Release run of ``8f929ad``
 --------------------------
