@@ -367,4 +367,41 @@ with the same verdicts::
 
 The views' manifest names commit ``0b85eac`` with a clean work tree.
 
+Release run of ``5bdce5b``
+--------------------------
+
+``make release`` ran again in a fresh clone of commit ``5bdce5b``, on the
+same machine as the run of ``0b85eac``, with an empty ``build/``, the same
+tool versions and ``signoff 1.6d``. Since ``0b85eac`` the commits change
+records and the README only. The make took 73 minutes 37 seconds and
+ended with exit status 2. The routed DEF (``build/flow/eco/coronet_pua.def``)
+has the SHA-256
+``5f77734beede93560ba1c365f3d56eb56af4f216c57410bb7763c3bf32e1290a``, the
+same as in the runs of ``8f929ad``, ``24507fd``, ``d903256`` and
+``0b85eac``. The two sign-off reports (``report.json``) equal those of the
+run of ``0b85eac`` in every figure but the RTL simulation time (the checks'
+run times differ too); the GDS differs only in the time stamps of its
+library and cell headers (records compared one by one with the stamps
+masked). The verdicts::
+
+    SIGNOFF FAIL coronet_pua_1ghz (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL coronet_pua (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 545 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    FAIL  mutants      1 of 2 items passed, 548 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The survivors are the same five. The own checks gave the same verdicts,
+check by check and in the same order, as in the run of ``0b85eac``
+(compared on the ``name: PASS`` and ``name: FAIL`` heads of the log's
+lines), every one a pass but the closing ``signoff: FAIL`` that repeats the
+two verdicts above. The encoder's proof took 482 s. Release 1.1 was
+rebuilt from ``b6d108f`` with the same verdicts::
+
+    SIGNOFF PASS coronet_pua: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS coronet_pua_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release-1.1: PASS commit b6d108f7f5d257cceeb9dde33e27a81727b26fb7, both configurations SIGNOFF PASS
+
+The views' manifest names commit ``5bdce5b`` with a clean work tree.
+
 Not run: any use of the views at a chip level.
