@@ -211,7 +211,10 @@ and on ``fe74eec``, which records the seventh retry and the release run of
 the netlist of global placement equal to the RTL, the hunt checks passed),
 and on ``5247eb3``, which records that CI run, in 11 minutes 18 seconds
 (fresh clone, empty home, CI PASS, the netlist of global placement equal
-to the RTL, the hunt checks passed).
+to the RTL, the hunt checks passed),
+and on ``d6877ed``, which records the ninth retry, on a machine laid anew,
+in 13 minutes 37 seconds (fresh clone, empty home, CI PASS, the netlist of
+global placement equal to the RTL, the hunt checks passed).
 
 Release run of ``8f929ad``
 --------------------------
