@@ -407,4 +407,45 @@ rebuilt from ``b6d108f`` with the same verdicts::
 
 The views' manifest names commit ``5bdce5b`` with a clean work tree.
 
+Release run of ``78c954e``
+--------------------------
+
+``make release`` ran again in a fresh clone of commit ``78c954e``, on a
+machine laid anew (the mutant check's ninth try and CI of ``d6877ed`` ran
+on it too), with an empty ``build/``, the same tool versions and
+``signoff 1.6d``. Since ``5bdce5b`` the commits change records and the
+README only. The make took 83 minutes 41 seconds and ended with the error
+of the release recipe, after both verdicts below. The routed DEF
+(``build/flow/eco/coronet_pua.def``) has the SHA-256
+``5f77734beede93560ba1c365f3d56eb56af4f216c57410bb7763c3bf32e1290a``, the
+same as in the runs of ``8f929ad``, ``24507fd``, ``d903256``, ``0b85eac``
+and ``5bdce5b``. The earlier runs' reports went with the old machine, so
+the two sign-off reports (``report.json``) were compared with
+``runs/signoff.csv``: all 32 figures there are equal to their rounding,
+and the worst setup slack (+0.115 ns and +0.004 ns), hold at FF
+(+0.013 ns) and IR drop (2.02% and 2.24%) are those of the targets table
+of the README. The verdicts::
+
+    SIGNOFF FAIL coronet_pua_1ghz (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL coronet_pua (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 689 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    FAIL  mutants      1 of 2 items passed, 738 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The survivors are the same five. The own checks' heads, in the log's
+order, are ``layout_rules``, ``utilization``, ``clock_tree``, ``slvt``,
+``scan_shift``, ``reset_x``, ``equivalence``, ``abstract``,
+``correlation``, ``hunt_stall`` and ``hunt_mutants`` (twice each for the
+hunt checks) and ``survivors``, each ``PASS``, and the closing
+``signoff: FAIL`` that repeats the two verdicts above. The encoder's proof
+took 586 s. Release 1.1 was rebuilt from ``b6d108f`` with the same
+verdicts::
+
+    SIGNOFF PASS coronet_pua: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS coronet_pua_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release-1.1: PASS commit b6d108f7f5d257cceeb9dde33e27a81727b26fb7, both configurations SIGNOFF PASS
+
+The views' manifest names commit ``78c954e`` with a clean work tree.
+
 Not run: any use of the views at a chip level.
