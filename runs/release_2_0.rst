@@ -214,7 +214,10 @@ and on ``5247eb3``, which records that CI run, in 11 minutes 18 seconds
 to the RTL, the hunt checks passed),
 and on ``d6877ed``, which records the ninth retry, on a machine laid anew,
 in 13 minutes 37 seconds (fresh clone, empty home, CI PASS, the netlist of
-global placement equal to the RTL, the hunt checks passed).
+global placement equal to the RTL, the hunt checks passed),
+and on ``d5985f1``, which records the release run of ``78c954e``, on the
+same machine, in 16 minutes 24 seconds (fresh clone, empty home, CI PASS,
+the netlist of global placement equal to the RTL, the hunt checks passed).
 
 Release run of ``8f929ad``
 --------------------------
