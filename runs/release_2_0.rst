@@ -217,7 +217,10 @@ in 13 minutes 37 seconds (fresh clone, empty home, CI PASS, the netlist of
 global placement equal to the RTL, the hunt checks passed),
 and on ``d5985f1``, which records the release run of ``78c954e``, on the
 same machine, in 16 minutes 24 seconds (fresh clone, empty home, CI PASS,
-the netlist of global placement equal to the RTL, the hunt checks passed).
+the netlist of global placement equal to the RTL, the hunt checks passed),
+and on ``36b840d``, which records the tenth retry, on the same machine, in
+13 minutes 58 seconds (fresh clone, empty home, CI PASS, the netlist of
+global placement equal to the RTL, the hunt checks passed).
 
 Release run of ``8f929ad``
 --------------------------
