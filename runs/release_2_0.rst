@@ -223,7 +223,10 @@ and on ``36b840d``, which records the tenth retry, on the same machine, in
 global placement equal to the RTL, the hunt checks passed),
 and on ``6f15f69``, which records the release run of ``6ae3b18``, on the
 same machine, in 13 minutes 32 seconds (fresh clone, empty home, CI PASS,
-the netlist of global placement equal to the RTL, the hunt checks passed).
+the netlist of global placement equal to the RTL, the hunt checks passed),
+and on ``d0824b6``, which records the eleventh retry, on the same machine,
+in 15 minutes 10 seconds (fresh clone, empty home, CI PASS, the netlist of
+global placement equal to the RTL, the hunt checks passed).
 
 Release run of ``8f929ad``
 --------------------------
