@@ -494,4 +494,46 @@ repeats the two verdicts above. The encoder's proof took 522 s. Release
 
 The views' manifest names commit ``6ae3b18`` with a clean work tree.
 
+Release run of ``9738036``
+--------------------------
+
+``make release`` ran again in a fresh clone of commit ``9738036``, on the
+machine of the run of ``6ae3b18``, with an empty ``build/``, the same tool
+versions and ``signoff 1.6d``. Since ``6ae3b18`` the commits change records
+and the README only. The make took 77 minutes 16 seconds and ended with the
+error of the release recipe, after both verdicts below. The routed DEF has
+the SHA-256
+``5f77734beede93560ba1c365f3d56eb56af4f216c57410bb7763c3bf32e1290a``, the
+same as in the run of ``6ae3b18`` and the six before it. The two sign-off
+reports (``report.json``) hold the same 97 figures each as those of the run
+of ``6ae3b18``, equal in value except the RTL simulation's run time, and
+all 32 figures of ``runs/signoff.csv`` are equal to their rounding. The
+verdicts::
+
+    SIGNOFF FAIL coronet_pua_1ghz (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL coronet_pua (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 715 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    FAIL  mutants      1 of 2 items passed, 665 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The survivors are the same five. The own checks' heads are those of the
+run of ``6ae3b18``, each ``PASS``, and the closing ``signoff: FAIL``
+repeats the two verdicts above. The encoder's proof took 494 s. Release
+1.1 was rebuilt from ``b6d108f`` with the same verdicts::
+
+    SIGNOFF PASS coronet_pua: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS coronet_pua_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release-1.1: PASS commit b6d108f7f5d257cceeb9dde33e27a81727b26fb7, both configurations SIGNOFF PASS
+
+The views' manifest names commit ``9738036`` and marks the work tree
+``DIRTY (0 changed and 1 untracked files)``: this run wrote its own make
+log into the root of the clone, not beside it as in the earlier runs, and
+that untracked log is the one file counted; no tracked file changed. The
+views' files have the sizes of the run of ``6ae3b18``, and the SHA-256 of
+each is the same except the GDS and the SPEF. Compared record by record,
+the two GDS files differ only in the date fields of the library header
+and of 151 structure headers; the SPEF files differ only in their
+``*DATE`` line.
+
 Not run: any use of the views at a chip level.
