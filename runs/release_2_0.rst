@@ -226,7 +226,10 @@ same machine, in 13 minutes 32 seconds (fresh clone, empty home, CI PASS,
 the netlist of global placement equal to the RTL, the hunt checks passed),
 and on ``d0824b6``, which records the eleventh retry, on the same machine,
 in 15 minutes 10 seconds (fresh clone, empty home, CI PASS, the netlist of
-global placement equal to the RTL, the hunt checks passed).
+global placement equal to the RTL, the hunt checks passed),
+and on ``9342d54``, which records the release run of ``9738036``, on the
+same machine, in 12 minutes 18 seconds (fresh clone, empty home, CI PASS,
+the netlist of global placement equal to the RTL, the hunt checks passed).
 
 Release run of ``8f929ad``
 --------------------------
