@@ -229,7 +229,13 @@ in 15 minutes 10 seconds (fresh clone, empty home, CI PASS, the netlist of
 global placement equal to the RTL, the hunt checks passed),
 and on ``9342d54``, which records the release run of ``9738036``, on the
 same machine, in 12 minutes 18 seconds (fresh clone, empty home, CI PASS,
-the netlist of global placement equal to the RTL, the hunt checks passed).
+the netlist of global placement equal to the RTL, the hunt checks passed),
+and on ``deb9de3``, which records that CI run, on the same machine, in
+11 minutes 57 seconds (fresh clone, empty home, CI PASS, the netlist of
+global placement equal to the RTL, the hunt checks passed),
+and on ``353b96f``, which records the twelfth retry, on the same machine,
+in 13 minutes 14 seconds (fresh clone, empty home, CI PASS, the netlist of
+global placement equal to the RTL, the hunt checks passed).
 
 Release run of ``8f929ad``
 --------------------------
