@@ -545,4 +545,43 @@ the two GDS files differ only in the date fields of the library header
 and of 151 structure headers; the SPEF files differ only in their
 ``*DATE`` line.
 
+Release run of ``8b9e977``
+--------------------------
+
+``make release`` ran again in a fresh clone of commit ``8b9e977``, on the
+machine of the run of ``9738036``, with an empty ``build/``, the same tool
+versions and ``signoff 1.6d``, and with its make log beside the clone.
+Since ``9738036`` the commits change records and the README only. The make
+took 80 minutes 53 seconds and ended with the error of the release recipe,
+after both verdicts below. The routed DEF has the SHA-256
+``5f77734beede93560ba1c365f3d56eb56af4f216c57410bb7763c3bf32e1290a``, the
+same as in the run of ``9738036`` and the seven before it. The two sign-off
+reports (``report.json``) hold the same 97 figures each as those of the run
+of ``9738036``, equal in value except the RTL simulation's run time, and
+all 32 figures of ``runs/signoff.csv`` are equal to their rounding. The
+verdicts::
+
+    SIGNOFF FAIL coronet_pua_1ghz (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL coronet_pua (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 600 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    FAIL  mutants      1 of 2 items passed, 654 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The survivors are the same five. The own checks' heads are those of the
+run of ``9738036`` line for line, each ``PASS``, and the closing
+``signoff: FAIL`` repeats the two verdicts above. The encoder's proof took
+557 s. Release 1.1 was rebuilt from ``b6d108f`` with the same verdicts::
+
+    SIGNOFF PASS coronet_pua: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS coronet_pua_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release-1.1: PASS commit b6d108f7f5d257cceeb9dde33e27a81727b26fb7, both configurations SIGNOFF PASS
+
+The views' manifest names commit ``8b9e977`` and marks the work tree
+``clean``. The views' files have the sizes of the run of ``9738036``, and
+the SHA-256 of each is the same except the GDS and the SPEF. Compared
+record by record, the two GDS files differ only in the date fields of the
+library header and of 151 structure headers; the SPEF files differ only in
+their ``*DATE`` line.
+
 Not run: any use of the views at a chip level.
