@@ -584,4 +584,45 @@ record by record, the two GDS files differ only in the date fields of the
 library header and of 151 structure headers; the SPEF files differ only in
 their ``*DATE`` line.
 
+Release run of ``116ab31``
+--------------------------
+
+``make release`` ran again in a fresh clone of commit ``116ab31`` on a
+machine laid anew, with an empty ``build/``, the same tool versions and
+``signoff 1.6d``, and with its make log beside the clone. Since ``8b9e977``
+the commits change records and the README only. The make took 43 minutes
+5 seconds and ended with the error of the release recipe, after both
+verdicts below. The routed DEF has the SHA-256
+``5f77734beede93560ba1c365f3d56eb56af4f216c57410bb7763c3bf32e1290a``, the
+same as in the run of ``8b9e977`` and the eight before it. The earlier
+runs' reports went with the old machine, so the figures were compared with
+``runs/signoff.csv`` and the table above: all 32 figures of the file are
+equal to their rounding, and so are the table's (1 GHz setup +0.004 ns,
+hold at FF +0.013 ns, 81.05 mW, IR drop 2.24%; 900 MHz setup +0.115 ns,
+73.45 mW, IR drop 2.02%; 22,694 cells after synthesis, 31,194 placed). The
+verdicts::
+
+    SIGNOFF FAIL coronet_pua_1ghz (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL coronet_pua (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 382 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    FAIL  mutants      1 of 2 items passed, 408 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The survivors are the same five. Every own check passed with the heads
+listed for the run of ``529af53``; the encoder's proof took 364 s. Release
+1.1 was rebuilt from ``b6d108f`` with the same verdicts::
+
+    SIGNOFF PASS coronet_pua: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS coronet_pua_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release-1.1: PASS commit b6d108f7f5d257cceeb9dde33e27a81727b26fb7, both configurations SIGNOFF PASS
+
+The views' manifest names commit ``116ab31`` and marks the work tree
+``clean``. Against the views that ``make all`` built from ``4384ebc`` in
+the working checkout on the same machine, every file has the same size and
+the same SHA-256 except the GDS and the SPEF. Compared record by record,
+the two GDS files differ only in the date fields of the library header and
+of 151 structure headers; the SPEF files differ only in their ``*DATE``
+line.
+
 Not run: any use of the views at a chip level.
