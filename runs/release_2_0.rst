@@ -235,7 +235,11 @@ and on ``deb9de3``, which records that CI run, on the same machine, in
 global placement equal to the RTL, the hunt checks passed),
 and on ``353b96f``, which records the twelfth retry, on the same machine,
 in 13 minutes 14 seconds (fresh clone, empty home, CI PASS, the netlist of
-global placement equal to the RTL, the hunt checks passed).
+global placement equal to the RTL, the hunt checks passed),
+and on ``5171588``, which records the thirteenth retry and the release run
+of ``116ab31``, on yet another machine laid anew, in 8 minutes 14 seconds
+(fresh clone, empty home, CI PASS, the netlist of global placement equal
+to the RTL, the hunt checks passed).
 
 Release run of ``8f929ad``
 --------------------------
