@@ -306,3 +306,22 @@ runs, equal in all 50 rows, and the five survivors' change lines with those
 of ``tests/survivors.toml``, equal. Again 50 of the 53 command files under
 ``mutants/proofs`` carry ``prlimit --cpu=20``, and the logs of the five
 survivors' proofs are empty. The item stays a tool row.
+
+Tried a fourteenth time on the sources of ``88006e5`` (the same RTL, bench
+and cases as ``20f4d3c``; later commits change records only), on another
+machine laid anew, with ``signoff 1.6d`` installed unchanged, in the same
+three runs side by side, after ``make all`` had rebuilt the routed DEF
+byte for byte (SHA-256 ``5f77734beede…``)::
+
+    coronet_pua (413 s), coronet_pua_1ghz (416 s) and coronet_pua_1ghz, patience 4 (397 s):
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+        note: survivors were not tried for differences that no output uses: the design is too large
+        survivors 0, 1, 2, 4 and 5 (all): the same five as above
+
+The thirteenth try's ``mutants.csv`` went with the machine it ran on, so the
+number, draw, verdict and change columns were compared between the three
+runs, equal in all 50 rows, and the five survivors' change lines, up to
+the check's parenthesised cell note, with those of ``tests/survivors.toml``,
+equal. Again 50 of the 53 command files under ``mutants/proofs`` carry
+``prlimit --cpu=20``, and the logs of the five survivors' proofs are empty.
+The item stays a tool row.
