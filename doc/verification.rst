@@ -105,6 +105,14 @@ of the twelve bench runs, compared with the design's (``scripts/survivors.py``
 with the probe ``scripts/port_trace.sv``). A trace is evidence from those
 runs only.
 
+Each proof runs two engines side by side, k-induction on the miter's
+assertions and invariants and property-directed reachability (PDR), and the
+first result ends it; a PASS counts only where the model of the engine that
+proved it holds every assertion of the miter. PDR was added when the
+encoder's proof by k-induction reached its limit of 840 s in a release run
+(``runs/survivors_2_0.rst``, section "The encoder's proof at the time
+limit").
+
 ======================================== =================================================
 Survivor                                 Settled by ``make check-survivors``
 ======================================== =================================================

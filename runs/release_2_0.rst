@@ -629,4 +629,48 @@ the two GDS files differ only in the date fields of the library header and
 of 151 structure headers; the SPEF files differ only in their ``*DATE``
 line.
 
+Release run of ``0687d70``: the encoder's proof at its time limit
+-----------------------------------------------------------------
+
+``make release`` ran again in a fresh clone of commit ``0687d70`` on
+another machine laid anew, with an empty ``build/``, the same tool versions
+and ``signoff 1.6d``, and with its make log beside the clone. Since
+``116ab31`` the commits change records and the README only. The make took
+97 minutes 12 seconds, over twice the 43 minutes of the run of ``116ab31``,
+and ended with the error of the release recipe. The routed DEF has the
+SHA-256 ``5f77734beede93560ba1c365f3d56eb56af4f216c57410bb7763c3bf32e1290a``,
+the same as in the ten runs before. All 32 figures of ``runs/signoff.csv``
+are equal to their rounding to those of this run's two reports, and so are
+the table's (1 GHz setup +0.004 ns, hold at FF +0.013 ns, 81.05 mW, IR drop
+2.24%; 900 MHz setup +0.115 ns, 73.45 mW, IR drop 2.02%; 22,694 cells
+after synthesis, 31,194 placed). The verdicts were those of the run of
+``116ab31``, with the mutant check at 733 s (1 GHz) and 737 s::
+
+    SIGNOFF FAIL coronet_pua_1ghz (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL coronet_pua (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+One own check failed in this run: ``make check-survivors`` did not settle
+the encoder's survivor, since its proof reached the proof's time limit::
+
+    survivors:   proof 'induction': mutant_proof: FAIL open_gate_reset: sby ended with TIMEOUT (return code 8) (842 s, see build/checks/survivors/open_gate_reset/proof/sby.log)
+    survivors: FAIL 1 of 5 mutants are not settled as listed: open_gate_reset (not proved)
+
+The base case passed in 5 s and the induction step had not ended at
+840 s. In the release runs before, the same proof took 364 to 638 s.
+What was done about it is in ``runs/survivors_2_0.rst`` (section "The
+encoder's proof at the time limit"). Every other own check passed. Release
+1.1 was rebuilt from ``b6d108f`` with the same verdicts::
+
+    SIGNOFF PASS coronet_pua: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS coronet_pua_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release-1.1: PASS commit b6d108f7f5d257cceeb9dde33e27a81727b26fb7, both configurations SIGNOFF PASS
+
+The views' manifest names commit ``0687d70`` and marks the work tree
+``clean``. Against the views that ``make all`` built from ``88006e5`` in
+the working checkout on the same machine, every file has the same size and
+the same SHA-256 except the GDS and the SPEF. Compared record by record,
+the two GDS files differ only in the date fields of the library header and
+of 151 structure headers; the SPEF files differ only in their ``*DATE``
+line.
+
 Not run: any use of the views at a chip level.

@@ -325,3 +325,52 @@ the check's parenthesised cell note, with those of ``tests/survivors.toml``,
 equal. Again 50 of the 53 command files under ``mutants/proofs`` carry
 ``prlimit --cpu=20``, and the logs of the five survivors' proofs are empty.
 The item stays a tool row.
+
+The encoder's proof at the time limit
+-------------------------------------
+
+In the release run of ``0687d70`` (``runs/release_2_0.rst``), the
+encoder's proof (``open_gate_reset``) ended at the proof's time limit of
+840 s: the base case passed in 5 s, and the induction step at depth 6 had
+not ended. That run took twice as long as the one before on another
+machine, and the proof ran beside the twelve bench runs of the same check
+(eight at a time) and the two other proofs. In the release runs before,
+the proof had taken 364 to 638 s, so the limit was close.
+
+Run alone on the same machine, with the trial below beside it, the same
+proof passed by k-induction in 676 s. The same sby files with the engine
+``abc pdr`` (property-directed reachability, which needs neither a depth
+nor an invariant, and proves every assertion from reset for any number of
+cycles) in place of ``smtbmc yices`` passed in 318 s on one thread.
+
+``scripts/mutant_proof.py`` now gives sby both engines side by side, and
+the first result ends the run. A PASS counts only where the model of the
+engine that proved it still holds every assertion line of the miter: the
+SMT-LIB model for k-induction, as before, and for PDR the ``$check``
+cells of the model's netlist that the witness map of its AIGER model
+names. The verdict line names the method. Runs on the sources of
+``0687d70`` with that change, on the same machine:
+
+* ``make check-survivors``: PASS in 5 minutes 10 seconds; the bank's and
+  the lane's survivors by k-induction (5 s, 12 s), the encoder's by PDR::
+
+    survivors:   proof 'induction': mutant_proof: PASS open_gate_reset proved equivalent to cp_token_enc at its ports from reset by PDR (34 assertions, 310 s)
+
+  The sby log shows the k-induction step stopped when PDR returned PASS.
+* ``make check-hunt-mutants``: PASS, 25 of 27 killed and both proofs by
+  k-induction (19 s each), as before.
+* ``make check-survivors-proof-bad``: fails as planned, with a
+  counterexample from reset on ``enc_desc`` in 5 s.
+* ``make check-mutant-proof-cut-bad``: fails as planned: the claim on the
+  shared RAM's pins is false from reset (3 s).
+* The new count of a PDR proof's assertions, seen to fail once by hand, in
+  Python on a copy of the encoder's proof folder: the true claims gave
+  ``(True, ('PDR', '34 assertions'))``; one planted claim more gave
+  ``sby reports PASS, but the model lacks 1 of the miter's 35 assertions:
+  planted claim``; and with ``design_aiger.ywa`` removed, ``sby reports PASS
+  but .../design_aiger.ywa, in which the assertions are counted, is
+  missing``. That run is not a make target.
+
+Still open: both engines share the one limit of 840 s, and this machine
+gave the encoder's proof 310 s by PDR. A slower machine or a heavier load
+can again end it undecided, which the check reports as a failure.

@@ -28,6 +28,11 @@ STATE_CELLS = {"$ff", "$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$
 MODULE = re.compile(r"^(\s*module\s+)([A-Za-z_]\w*)\b", re.M)
 FAILED_ASSERT = re.compile(r"failed assertion \S+ at (\S+?):(\d+)\.")
 SMT_ASSERT = re.compile(r"^; yosys-smt2-assert \d+ \S+ (\S+?):(\d+)\.", re.M)
+# A $check cell of the model that the property-directed engine reads, with its source line and name
+IL_CHECK = re.compile(r'^\s*attribute \\src "(\S+?):(\d+)\.[^"]*"\n\s*attribute \\hdlname "([^"]+)"\n\s*cell \$check ',
+                      re.M)
+INDUCTION_PASS = "successful proof by k-induction"
+PDR_PASS = re.compile(r"engine_\d+ \(abc pdr\) returned PASS")
 
 CELL_MODEL = """\
 // Functional model of the kit's clock gate, for the proof only. The latch is transparent while CLK is low and
@@ -423,7 +428,11 @@ def write_sby(out, files, depth, timeout, registered_inputs=False):
     open(environment, "w").write(ENVIRONMENT_HELD if registered_inputs else ENVIRONMENT)
     text = "\n".join([
         "[options]", "mode prove", f"depth {depth}", "multiclock on", f"timeout {timeout}", "",
-        "[engines]", "smtbmc yices", "",
+        # Two engines side by side, and the first result ends the run: k-induction on the miter's assertions and
+        # invariants, and property-directed reachability, which needs no depth and no invariant. Both prove every
+        # assertion from reset for any number of cycles; k-induction took from 6 s to over 840 s on these proofs,
+        # with the time of the encoder's proof varying most between machines and loads.
+        "[engines]", "smtbmc yices", "abc pdr", "",
         "[script]",
         "read_slang " + " ".join(basenames) + " --top fv_miter",
         "read_verilog -formal fv_env.v",
@@ -471,11 +480,37 @@ def run_sby(out, sby, timeout):
     return code, "".join(text)
 
 
+def model_assertions(out, method, miter):
+    """Return the miter's assertion lines that the model of the engine that proved it still holds, or a reason."""
+    model = os.path.join(out, "proof", "model")
+    if method == "k-induction":
+        path = os.path.join(model, "design_smt2.smt2")
+        if not os.path.isfile(path):
+            return None, f"sby reports PASS but {path}, in which the assertions are counted, is missing"
+        return {int(line) for file, line in SMT_ASSERT.findall(open(path).read())
+                if os.path.basename(file) == os.path.basename(miter)}, None
+    netlist, witness = os.path.join(model, "design.il"), os.path.join(model, "design_aiger.ywa")
+    for path in (netlist, witness):
+        if not os.path.isfile(path):
+            return None, f"sby reports PASS but {path}, in which the assertions are counted, is missing"
+    try:
+        asserted = {" ".join(name.lstrip("\\") for name in path) for path in json.load(open(witness))["asserts"]}
+    except (ValueError, KeyError, TypeError) as error:
+        return None, f"sby reports PASS but {witness} can't be read: {error}"
+    checks = {name: (file, int(line)) for file, line, name in IL_CHECK.findall(open(netlist).read())}
+    unknown = sorted(asserted - set(checks))
+    if unknown:
+        return None, f"sby reports PASS but {len(unknown)} assertions of {witness} have no source line, such as " \
+                     f"{unknown[0]}"
+    return {line for name, (file, line) in checks.items()
+            if name in asserted and os.path.basename(file) == os.path.basename(miter)}, None
+
+
 def judge(out, code, text, claims, miter):
     """Return (passed, reason).
 
-    Yosys may merge an assertion with an equal one, so a PASS counts only where the model still holds every
-    assertion line of the miter."""
+    Yosys may merge an assertion with an equal one, so a PASS counts only where the model of the engine that
+    proved it still holds every assertion line of the miter."""
     failed = []
     for file, line in FAILED_ASSERT.findall(text):
         if os.path.basename(file) == os.path.basename(miter):
@@ -485,17 +520,17 @@ def judge(out, code, text, claims, miter):
     failed = list(dict.fromkeys(failed))
     done = re.search(r"DONE \((\w+), rc=(\d+)\)", text)
     status = done.group(1) if done else None
-    if status == "PASS" and code == 0 and "successful proof by k-induction" in text:
-        model = os.path.join(out, "proof", "model", "design_smt2.smt2")
-        if not os.path.isfile(model):
-            return False, f"sby reports PASS but {model}, in which the assertions are counted, is missing"
-        found = {int(line) for file, line in SMT_ASSERT.findall(open(model).read())
-                 if os.path.basename(file) == os.path.basename(miter)}
+    methods = [method for method, proved in (("k-induction", INDUCTION_PASS in text),
+                                             ("PDR", PDR_PASS.search(text) is not None)) if proved]
+    if status == "PASS" and code == 0 and methods:
+        found, reason = model_assertions(out, methods[0], miter)
+        if found is None:
+            return False, reason
         lost = [claims[line] for line in sorted(set(claims) - found)]
         if lost:
             return False, f"sby reports PASS, but the model lacks {len(lost)} of the miter's {len(claims)} " \
                           f"assertions: {'; '.join(lost)}"
-        return True, f"{len(claims)} assertions"
+        return True, (methods[0], f"{len(claims)} assertions")
     if re.search(r"returned FAIL for basecase|Status returned by engine for basecase: FAIL", text) \
             or status == "FAIL":
         ports = [what for what in failed if what.startswith("output ")]
@@ -592,8 +627,10 @@ def main():
         passed, reason = judge(args.out, code, text, claims, miter)
         elapsed = time.monotonic() - started
         if passed:
-            say(f"PASS {args.name} proved equivalent to {module} at its ports from reset by k-induction "
-                f"(depth {depth} steps, {reason}, {elapsed:.0f} s)")
+            method, counted = reason
+            detail = f"depth {depth} steps, " if method == "k-induction" else ""
+            say(f"PASS {args.name} proved equivalent to {module} at its ports from reset by {method} "
+                f"({detail}{counted}, {elapsed:.0f} s)")
             return 0
         say(f"FAIL {args.name}: {reason} ({elapsed:.0f} s, see {os.path.join(args.out, 'sby.log')})")
         return 1
