@@ -20,8 +20,8 @@ at the ports. The outline, pins and abstract are those of release 1.x.
 
 Release 2.0 is commit ``529af53``, which its release run built; later
 release runs of ``8f929ad``, on a machine laid anew, and of ``24507fd``,
-``d903256``, ``0b85eac``, ``5bdce5b``, ``78c954e`` (again on a machine laid anew), ``6ae3b18``, ``9738036``, ``8b9e977`` and ``116ab31`` (on yet another machine laid anew), whose added commits change documents, records
-and comments only, gave the
+``d903256``, ``0b85eac``, ``5bdce5b``, ``78c954e`` (again on a machine laid anew), ``6ae3b18``, ``9738036``, ``8b9e977``, ``116ab31`` (on yet another machine laid anew), ``0687d70`` and ``24a6894`` (both on another machine laid anew), whose added commits change documents, records
+and comments only, but for a second proof engine in the survivors check in ``24a6894``, gave the
 same figures and verdicts (``release_2_0``). It is not signed off: the mutant draw over all modules caught 25
 of 30 at both grades, where the bar is 26. The item stands in
 ``signoff/pending`` as a tool item, since sign-off's proofs of the

@@ -673,4 +673,45 @@ the two GDS files differ only in the date fields of the library header and
 of 151 structure headers; the SPEF files differ only in their ``*DATE``
 line.
 
+Release run of ``24a6894``
+--------------------------
+
+``make release`` ran again in a fresh clone of commit ``24a6894``, on the
+same machine as the run of ``0687d70``, with an empty ``build/`` and its
+make log beside the clone. The commit gives the survivors check's proofs
+PDR beside k-induction (``runs/survivors_2_0.rst``, section "The encoder's
+proof at the time limit") and changes records. The make took 74 minutes
+37 seconds and ended with the error of the release recipe, after both
+verdicts below. The routed DEF has the same SHA-256
+``5f77734beede…`` as the runs before, and all 32 figures of
+``runs/signoff.csv`` and the table's figures are equal to their rounding
+to those of this run's reports. The verdicts, with the mutant check at
+604 s (1 GHz) and 706 s::
+
+    SIGNOFF FAIL coronet_pua_1ghz (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL coronet_pua (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The survivors are the same five. Every own check passed: layout rules,
+utilization 0.521, clock trees (``clk_core`` 296.4 ps insertion, 45.4 ps
+skew), SLVT share 0.024, scan shift over 16 chains, four-state reset,
+both equivalence runs, abstract, correlation at both grades, the hunt
+checks at both grades, and the survivors check, whose encoder's proof
+ended by PDR::
+
+    survivors:   proof 'induction': mutant_proof: PASS open_gate_reset proved equivalent to cp_token_enc at its ports from reset by PDR (34 assertions, 377 s)
+    survivors: PASS 5 mutants settled as listed: empty_way_compare (proved), row_end_mask_byte6 (proved), open_gate_reset (proved), close_gate_stall (trace differs), drain_24 (trace equal)
+
+Release 1.1 was rebuilt from ``b6d108f`` with the same verdicts::
+
+    SIGNOFF PASS coronet_pua: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS coronet_pua_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release-1.1: PASS commit b6d108f7f5d257cceeb9dde33e27a81727b26fb7, both configurations SIGNOFF PASS
+
+The views' manifest names commit ``24a6894`` and marks the work tree
+``clean``. Against the views of the run of ``0687d70``, every file has the
+same size and the same SHA-256 except the GDS and the SPEF. Compared
+record by record, the GDS files differ only in the date fields of the
+library header and of 151 structure headers; the SPEF files differ only in
+their ``*DATE`` line.
+
 Not run: any use of the views at a chip level.
