@@ -239,7 +239,11 @@ global placement equal to the RTL, the hunt checks passed),
 and on ``5171588``, which records the thirteenth retry and the release run
 of ``116ab31``, on yet another machine laid anew, in 8 minutes 14 seconds
 (fresh clone, empty home, CI PASS, the netlist of global placement equal
-to the RTL, the hunt checks passed).
+to the RTL, the hunt checks passed),
+and on ``36781b9``, which records the release runs of ``0687d70`` and
+``24a6894``, on another machine laid anew, in 11 minutes 9 seconds (fresh
+clone, empty home, CI PASS, the netlist of global placement equal to the
+RTL, the hunt checks passed; CI runs no survivors check).
 
 Release run of ``8f929ad``
 --------------------------
