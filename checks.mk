@@ -34,13 +34,13 @@ SPECIFICATION := doc/specification.rst
 
 checks: check-layout-rules check-utilization check-clock-tree check-slvt check-scan-shift check-reset-x \
     ci-equivalence check-equivalence-final check-abstract views-correlation views-correlation-1ghz check-hunt-stall \
-    check-hunt-mutants check-hunt-900 check-survivors
+    check-hunt-mutants check-hunt-900 check-survivors check-port-reset
 
 # Run every check on its planted fault, each of which must fail
 BAD_CHECKS ?= check-layout-rules-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-scan-shift-bad \
     check-reset-x-bad check-equivalence-bad check-equivalence-final-bad check-abstract-bad views-correlation-bad \
     check-hunt-stall-bad check-hunt-mutants-bad check-survivors-bad check-survivors-proof-bad \
-    check-mutant-proof-cut-bad
+    check-mutant-proof-cut-bad check-port-reset-bad
 checks-bad:
 	mkdir -p $(CHECKS)/bad
 	for check in $(BAD_CHECKS); do \
@@ -293,3 +293,27 @@ check-mutant-proof-cut-bad:
 	python3 scripts/mutant_proof.py --source . --mutants $(CHECKS)/bad/cut/mutants.toml \
 	    --proofs $(CHECKS)/bad/cut/proofs.toml --name bucket_write_on_stall --out $(CHECKS)/bad/cut/proof \
 	    | tee $(CHECKS)/bad/mutant_proof_cut.txt
+
+# Reset assertion to the gated ports in the functional mode: with every register output held, each reset pin must
+# close each port through a gate input that the timer follows, since it does not follow a flop's asynchronous
+# clear to its output; that path is timed at SS at both grades against the port's bound, unit_valid's being the
+# specification's 1,876 ps and the others' one core period
+.PHONY: check-port-reset check-port-reset-bad
+PORT_RESET_LIBS := $(foreach vt,LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
+    $(wildcard $(MACRO_MASTERS:%=$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib))
+PORT_RESET_ARGS = $(PORT_RESET_LIBS:%=--liberty %) --sdc $(FUNCTIONAL_SDC) --reset rst_core_n --reset rst_unit_n \
+    --port unit_valid=1876 --port sec_ready=period --port map_valid=period
+PORT_RESET_TIMING = --grade 1ghz=1000 --grade 900mhz=1111 --spef $(VIEWS_DIR)/coronet_pua_slow.spef \
+    --timing-command "$(CHECK_LAYOUT_RUN)" --timing-script scripts/port_reset_timing.tcl
+check-port-reset:
+	mkdir -p $(CHECKS)
+	python3 scripts/check_port_reset.py --def $(ROUTED_DEF) $(PORT_RESET_ARGS) $(PORT_RESET_TIMING) \
+	    --out $(CHECKS)/port_reset | tee $(CHECKS)/port_reset.txt
+
+# Expected to fail: the routed layout with the gate inputs that the pins close moved to the output of the unit
+# synchronizer's second stage, so that the ports close through its clear alone
+check-port-reset-bad:
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/check_port_reset.py --def $(ROUTED_DEF) $(PORT_RESET_ARGS) --plant $(CHECKS)/bad/port_reset.def
+	python3 scripts/check_port_reset.py --def $(CHECKS)/bad/port_reset.def $(PORT_RESET_ARGS) $(PORT_RESET_TIMING) \
+	    --out $(CHECKS)/bad/port_reset | tee $(CHECKS)/bad/port_reset.txt
