@@ -42,6 +42,7 @@ module coronet_pua
   logic core_rst_n;
   logic unit_rst_n;
   logic core_port_rst_n;
+  logic unit_port_rst_n;
 
   assign reset_pins_n = rst_core_n & rst_unit_n;
 
@@ -54,15 +55,14 @@ module coronet_pua
     .port_rst_n (core_port_rst_n)
   );
 
-  // verilator lint_off PINCONNECTEMPTY
+  // The unit reset's port branch closes unit_valid
   cp_reset_sync u_unit_reset (
     .clk        (clk_unit),
     .rst_a_n    (reset_pins_n),
     .scan_mode  (scan_mode),
     .rst_n_out  (unit_rst_n),
-    .port_rst_n ()
+    .port_rst_n (unit_port_rst_n)
   );
-  // verilator lint_on PINCONNECTEMPTY
 
   // Ingress, hash and byte window
   logic              advance;
@@ -316,6 +316,7 @@ module coronet_pua
   cp_unit_out u_out (
     .clk        (clk_unit),
     .rst_n      (unit_rst_n),
+    .port_rst_n (unit_port_rst_n),
     .rd_en      (fifo_rd_en),
     .rd_valid   (fifo_rd_valid),
     .rd_data    (fifo_rd_data),

@@ -3,6 +3,7 @@
 module cp_unit_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   output logic        rd_en,
   input  logic        rd_valid,
@@ -54,8 +55,8 @@ module cp_unit_out (
     end
   end
 
-  // Offer nothing while in reset
-  assign unit_valid = out_valid & rst_n;
+  // Offer nothing while in reset, closing with the pins
+  assign unit_valid = out_valid & port_rst_n;
   assign unit_data  = out_data;
   assign unit_last  = out_last;
   assign unit_abort = out_abort;
