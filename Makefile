@@ -19,7 +19,7 @@ MACRO_VIEWS := $(MACRO_MASTERS:%=$(BUILD)/macros/%.lef)
 FLOW_COMMON := flow/settings.tcl flow/lef.tcl flow/liberty.tcl flow/constraints.tcl flow/flowlib.py $(CONSTRAINTS) \
     $(MACRO_VIEWS)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/padding.py flow/power_grid.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.py flow/checks.tcl flow/timing_report.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/reset_gates.tcl flow/scan_stitch.tcl flow/scan_chains.py flow/checks.tcl flow/timing_report.tcl
 LATE_COMMON := flow/corners.tcl flow/timing_report.tcl flow/clock_report.tcl flow/repair.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/clock_trunk.tcl flow/port_buffers.tcl $(LATE_COMMON)
 ROUTE_SCRIPTS := flow/route.tcl flow/clock_trunk.tcl flow/port_buffers.tcl $(LATE_COMMON) $(ROUTE_HOOK)

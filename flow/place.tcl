@@ -25,6 +25,7 @@ source $::env(FLOW_OUT)/floorplan/padding.tcl
 
 # Place globally
 global_placement -density $place_density -timing_driven
+source flow/reset_gates.tcl
 
 # Stitch the scan chains
 source flow/scan_stitch.tcl
