@@ -46,13 +46,17 @@ and ``map_valid`` come from registers, gated by the synchronized core reset
 (see Resets), and ``unit_valid`` from the output register of the unit port.
 The port budgets are the same at both grades: the ``sec_`` inputs and
 ``sec_ready`` 500 ps outside the block, the ``map_`` outputs 445 ps, and the
-``unit_`` ports 940 ps of the unit clock.
+``unit_`` ports 940 ps of the unit clock. A unit word on offer keeps
+``unit_data``, ``unit_last`` and ``unit_abort`` until it is taken, and only
+a reset withdraws it. The source may lower ``sec_valid`` or change its word
+until the word is taken.
 
 Packets
 -------
 
 The ``sec_`` port carries two kinds of packet. A word that starts a packet
 with ``sec_cfg`` high is a configuration word, which is a packet of its own.
+``sec_last`` is ignored on a configuration word.
 A word that starts a packet with ``sec_cfg`` low starts a data packet (one
 sector), and its ``sec_lba`` is captured.
 
@@ -85,8 +89,8 @@ A configuration word takes effect with the first word of the next sector.
 Each sector carries its own copy of the settings (its descriptor) down the
 pipeline, so a configuration word between two sectors changes nothing of
 the earlier sector's tail. A flush, or a change of ``cw_size`` or
-``cw_count``, makes the block insert a flush marker behind everything it has
-taken. The marker travels down the pipeline like a sector word and reaches
+``cw_count`` as taken (after the limits in the table), makes the block
+insert a flush marker behind everything it has taken. The marker travels down the pipeline like a sector word and reaches
 the packer without a following sector. A geometry change therefore always
 starts a new unit.
 
@@ -104,7 +108,7 @@ For every sector the block records the word index of its first early
 ``sec_last``, the first word with ``sec_last`` high among words 0 to 1,022.
 The index is kept for the next sector only when the sector also has
 ``sec_last`` low on word 1,023. Any other sector leaves no recorded index.
-The block enters the hunt when it takes word 1,023 of a sector and all
+The block enters the hunt with the beat of word 1,023 of a sector when all
 three of these hold:
 
 * ``sec_last`` is low on word 1,023,
@@ -118,7 +122,8 @@ sector, so the recorded index that the next sector is compared with is that
 of the sector which started the hunt.
 
 In the hunt the block takes words from the port at the normal rate and
-drops them. A dropped word reaches no hash, bank, lane, history RAM,
+drops them. If the packer stalls while word 1,023 waits for its beat,
+``sec_ready`` falls as in step until the stall ends. A dropped word reaches no hash, bank, lane, history RAM,
 encoder or packer, and no unit byte or record comes of it. The hunt ends
 on the first word taken that has either flag high:
 
@@ -148,7 +153,11 @@ sector. Note that a source in step that moves ``sec_last`` to the same
 early index in two sectors in a row is taken for a slipped one: the sectors
 up to the end of the hunt are lost. A source whose packets are not 1,024
 words long moves its ``sec_last`` from sector to sector, so it never repeats
-an index and stays out of step, as in release 1.0.
+an index and stays out of step, as in release 1.0. A configuration word
+between two of the source's sectors moves that index by one word, so a hunt
+needs two of the source's sectors in a row with no configuration word
+between them. A slipped source that sends one between every two sectors
+stays out of step until the next reset.
 
 The hunt came in with release 1.1, and its rule is the same in release
 2.0. Release 1.0 has no hunt: a source that loses its place stays out of
@@ -201,6 +210,9 @@ offset ``o = p - c`` and is checked over at most
 the number of leading bytes for which byte ``c+i`` equals byte ``p+i``. For
 ``o`` of 32 or less the bytes come from the input byte window. For larger
 offsets they come from the lane's RAM. ``L`` of 4 or more is a match.
+A lane reads for position ``4w+k`` in the beat in which word ``w`` reaches
+the lanes. While compression is on, it needs that read for every candidate
+with an offset above 32, whatever ``c mod 16``.
 
 Each lane writes each history row once. Row ``r`` becomes due in the beat in
 which word ``4r+3`` reaches the lanes. A lane writes a due row in the first
@@ -269,8 +281,9 @@ Bits   Field        Meaning
 95:80  length       Sector length in bytes, with its padding
 ====== ============ ==============================================
 
-A record leaves when its sector is packed, before its bytes leave the
-FIFO. Records are at least several hundred core cycles apart at full rate.
+A record leaves when its sector is packed, before the unit word that holds
+the sector's last byte leaves the unit port. Records are at least 1,024
+core cycles apart.
 ``map_data`` holds a record only in the cycle of its ``map_valid`` pulse.
 Between pulses it follows the packer's and the encoder's registers, so it
 may change in any cycle, and the next record's address can show there
@@ -346,6 +359,9 @@ A configuration word in the hunt             Applied as between sectors, and the
                                              whatever its ``sec_last`` (release 1.1).
 A reset in the hunt                          The hunt ends and the recorded index is cleared
                                              (release 1.1).
+A stall of the packer as word 1,023 of a    The word waits in the skid buffer for its beat, and
+sector that starts a hunt is taken           ``sec_ready`` falls as in step until the stall ends.
+                                             The hunt starts with that beat.
 A stall of the packer or of ``unit_ready``   Words are still taken and dropped. A configuration
 in the hunt                                  word that needs a flush marker waits for the stall
                                              to end, as between sectors.
@@ -400,15 +416,16 @@ cycle, against release 1.1 with the same clocks and the same input:
   offered as the reset ends is taken on the edge after that one, as in 1.1.
   It falls with the pins as a reset asserts, as before.
 * The hunt is unchanged: a word taken in the hunt is dropped whatever the
-  packer does, so ``sec_ready`` stays high through a hunt, and the hunt
-  starts and ends on the same words. A data word that follows the word
-  that starts a hunt is dropped and opens no sector.
+  packer does, so ``sec_ready`` stays high through a hunt from the beat of
+  word 1,023 on, and the hunt starts and ends on the same words. A data
+  word that follows the word that starts a hunt is dropped and opens no
+  sector.
 
 ``map_`` port
 ~~~~~~~~~~~~~
 
-* Records have the same content and order, and leave at least several
-  hundred core cycles apart at full rate, as before.
+* Records have the same content and order, and leave at least 1,024 core
+  cycles apart, as before.
 * A record leaves one ``clk_core`` cycle later than in 1.1, counted from
   the sector's words as taken, because every word reaches the pipeline one
   cycle later. Each flush marker before it that met waiting words adds one

@@ -115,7 +115,10 @@ rebuilds.
 Release 1.1 is the ECO of release 1.0 that adds the hunt for a packet start.
 A source that has slipped but still frames 1,024-word packets loses the
 sectors up to the end of the hunt, about three, and its records then flow
-again, where release 1.0 stayed out of step until the next reset. Traffic
+again, where release 1.0 stayed out of step until the next reset. A hunt
+needs two of the source's sectors in a row with no configuration word
+between them, so a slipped source that sends one between every two sectors
+stays out of step until the next reset. Traffic
 in step is unchanged. The source must now hold ``sec_cfg`` low on every word
 of a data packet. The interface document's Resynchronization section gives
 the rule, and the document "Coronet-PUA ECO 1: resynchronization on
@@ -142,6 +145,11 @@ Known limits of release 1.1, beyond those of release 1.0 below:
 
 * A source whose packets are not 1,024 words long never repeats an index,
   so it stays out of step until a reset.
+* A configuration word between two of the source's sectors moves the early
+  index by one word. A slipped source that sends one between every two
+  sectors (a new depth, or a flush after every sector) therefore never
+  starts a hunt, and it stays out of step until a reset. Its configuration
+  words are taken as data.
 * A source in step that moves ``sec_last`` to the same early index in two
   sectors in a row, both without ``sec_last`` on word 1,023, is taken for a
   slipped one, and the sector after them is lost.
