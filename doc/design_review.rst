@@ -18,8 +18,9 @@ Rows E12 to E14 are gaps in the ECO's test cases, found by the first run of
 the hunt mutants (``make check-hunt-mutants``) on release 1.1. The RTL was
 right in each, and only the cases changed. The review of release 2.0, the
 1 GHz speed grade, has its own section and table below, with rows S1 to S5
-of its plan review and findings F1 and F2 of the review of its timing
-changes. Its S rows are not the S rows of the first table.
+of its plan review, findings F1 and F2 of the review of its timing
+changes, and faults F3 and F4, found in the built layouts. Its S rows are
+not the S rows of the first table.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +69,8 @@ changes. Its S rows are not the S rows of the first table.
        word as taken.
      - high
      - Clock gates are enabled during reset. ``sec_ready`` and
-       ``unit_valid`` are ANDed with the asynchronously asserting
-       synchronizer output.
+       ``unit_valid`` are ANDed with a reset that the pins assert
+       asynchronously.
      - ``test=reset``, sign-off gate-level simulation of the synthesized
        and final netlists from three random starts and all ones in run
        ``signoff_handoff``
@@ -532,6 +533,25 @@ release run, whose sign-off of both configurations runs every bench run at
        such endpoints while the skid used ``sec_ready``).
      - The reset bounds to ``sec_ready`` and ``map_valid`` at SS in both
        sign-off configurations of ``release_2_0``; reset run, segment 0
+   * - F4
+     - Found after the 2.0 layout was routed, not by the review.
+       ``unit_valid = out_valid & rst_n`` took the unit synchronizer's
+       output, so with ``scan_mode`` at 0 the pins reached the port only
+       through the clear of ``u_unit_reset.reset_stage2``. The bound of
+       1,876 ps that sign-off reported (+0.354 ns at 1 GHz) ran through a
+       consensus input of the port's OA222 that can never change its
+       output, and the real path was timed at neither grade.
+     - high
+     - ``unit_valid = out_valid & port_rst_n`` with the unit synchronizer's
+       ``port_rst_n``, as the core ports are gated. With the pins' AND now
+       driving the unit gate too, the placer drew it east and the bound to
+       ``sec_ready`` missed by 5.6 ps at 1 GHz, so the flow places that
+       AND and the core gates' reset term at ``rst_core_n``.
+     - ``make check-port-reset``, which failed on the layout before the fix
+       (the pins closed ``unit_valid`` in none of the held register
+       states) and must fail on its planted fault
+       (``make check-port-reset-bad``); the reset bounds at SS in both
+       sign-off configurations; reset run, segment 0
 
 The reviewer also found these cases sound in the cycle model: full rate
 from reset; one-cycle gaps at each word phase and across word 1,023; long

@@ -146,8 +146,9 @@ When you time the chip with the Liberty models, note the following:
   arcs are nominal. Derate the block's arcs as you derate your own cells,
   or the clock-to-output figures read up to 25 ps optimistic at SS
   (``views_release``).
-* The models leave out the bound of 1.876 ns from the reset pins to
-  ``unit_valid``. Constrain it at the chip.
+* The models carry an arc from each reset pin through the gate of
+  ``unit_valid`` to the port, but not the bound of 1.876 ns on that path,
+  which is a path constraint. Constrain it at the chip.
 * Load the models of the grade that you time. Each was written from the
   constraints of its grade's core period.
 * The reset pins' recovery arcs include the ``clk_unit`` insertion, so they
@@ -170,9 +171,10 @@ them resets the whole block.
 ============================ ================================================
 Rule                         Value
 ============================ ================================================
-Assertion                    Asynchronous. ``sec_ready``, ``map_valid`` and
-                             ``unit_valid`` fall within one period of their
-                             clock.
+Assertion                    Asynchronous. The pins close the gates of
+                             ``sec_ready``, ``map_valid`` and ``unit_valid``
+                             directly, and these ports fall within one
+                             period of their clock.
 Release                      Two edges of each domain's own clock after the
                              pin releases
 Shortest pulse               One that clears both synchronizers (no minimum

@@ -42,8 +42,8 @@ scan_out   out   16                Scan chain outputs
 
 Byte ``4w+i`` of a sector is ``sec_data[8i+7:8i]`` of word ``w``. The
 map engine takes every record, so the map port has no ready. ``sec_ready``
-and ``map_valid`` come from registers, gated by the synchronized core reset
-(see Resets), and ``unit_valid`` from the output register of the unit port.
+and ``map_valid`` come from registers, and ``unit_valid`` from the output
+register of the unit port, each gated by its domain's reset (see Resets).
 The port budgets are the same at both grades: the ``sec_`` inputs and
 ``sec_ready`` 500 ps outside the block, the ``map_`` outputs 445 ps, and the
 ``unit_`` ports 940 ps of the unit clock. A unit word on offer keeps
@@ -296,20 +296,21 @@ A reset on either pin resets the whole block. Each clock domain has one
 reset synchronizer, whose two flops are cleared asynchronously by the AND of
 ``rst_core_n`` and ``rst_unit_n`` and released on the domain's clock. Every
 other flop resets synchronously from its domain's synchronizer, and every
-clock gate is enabled while its domain is in reset. The gates of
-``sec_ready`` and ``map_valid`` take the core synchronizer's second stage on
-a branch of its own, ahead of the buffer tree that carries the synchronous
-reset, and ``unit_valid`` takes the unit synchronizer's output.
+clock gate is enabled while its domain is in reset. Each synchronizer also
+has a branch of its own for its domain's port gates, ahead of the buffer
+tree that carries the synchronous reset: the AND of the pins with its
+second stage. The core synchronizer's branch gates ``sec_ready`` and
+``map_valid``, and the unit synchronizer's branch gates ``unit_valid``.
 
 With ``scan_mode`` at 1 each synchronizer passes the ANDed pins straight
-through, and so does the branch to the port gates, so the logic and the
+through, and so do the branches to the port gates, so the logic and the
 ports enter and leave reset with the pins. The reset pins
 must then be held high while scan chains shift.
 
 While either reset is asserted, ``sec_ready``, ``map_valid`` and
-``unit_valid`` are low, because each is ANDed with a synchronizer flop that
-the pins clear asynchronously. So no word is taken in the cycle in which a
-reset asserts, and no record or unit word is sent. After the pins release,
+``unit_valid`` are low, because each gate takes the pins themselves. So no
+word is taken in the cycle in which a reset asserts, and no record or unit
+word is sent. After the pins release,
 ``sec_ready`` rises on the second ``clk_core`` edge and the abort marker is
 on offer on the second ``clk_unit`` edge.
 
@@ -379,8 +380,8 @@ and order as in release 1.1 for the same input. What changes is the timing
 inside the core: the ingress decides each beat a cycle ahead and registers
 it, the skid buffer holds three words, the packer keeps six words in front
 of the FIFO and holds the beat after a flush marker, and the port gates close
-from the reset pins and open from the core reset synchronizer's second
-stage, ahead of its reset tree. The rate stays one sector
+from the reset pins and open from their domain's reset synchronizer's
+second stage, ahead of its reset tree. The rate stays one sector
 per 1,024 core cycles at both grades. Port group by port group, cycle by
 cycle, against release 1.1 with the same clocks and the same input:
 
@@ -445,14 +446,17 @@ cycle, against release 1.1 with the same clocks and the same input:
   up to two more unit words in the packer's queue and one more word in the
   skid buffer before ``sec_ready`` falls.
 * The abort marker after every reset and ``unit_valid`` in reset are
-  unchanged, since the unit clock's logic is that of 1.1.
+  unchanged in every cycle. The gate of ``unit_valid`` takes the pins
+  themselves, as the core ports' gates do, so its closing is a timed path
+  inside the block.
 
 Resets, clocks and test ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The reset rules are those of the section Resets. Only the path from the
-  pins to ``sec_ready`` and ``map_valid`` inside the block changed, and the
-  ports still close as the pins assert and open on the same edges.
+* The reset rules are those of the section Resets. Only the paths from the
+  pins to ``sec_ready``, ``map_valid`` and ``unit_valid`` inside the block
+  changed, and the ports still close as the pins assert and open on the
+  same edges.
 * The core clock is 1.000 ns in the 1 GHz grade and 1.111 ns in the 900 MHz
   grade. The unit clock stays at 1.876 ns, and scan shift at 100 MHz on both
   clocks.

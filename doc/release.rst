@@ -188,6 +188,7 @@ Known limits
   notes.
 * ASAP7 has no antenna rules, so no antenna check has judged the layout.
 * Sign-off's DRC deck checked sampled windows of the layout.
-* Only the functional mode has a timing model, and the models leave out the
-  reset bound to ``unit_valid``.
+* Only the functional mode has a timing model, and the models carry the
+  arcs from the reset pins to ``unit_valid`` but not its bound, which the
+  chip must constrain.
 * The views have not been used at a chip level.

@@ -177,11 +177,11 @@ Every other flop resets synchronously from its domain's synchronizer output
 through a buffer tree, and every clock gate is enabled while its domain is
 in reset. ``sec_ready``, ``map_valid`` and ``unit_valid`` are ANDed with a
 reset that asserts asynchronously with the pins, so no word is taken and
-nothing is sent in the cycle in which a reset asserts. The core
-synchronizer's second stage drives the reset tree through the scan
-multiplexer, and the gates of ``sec_ready`` and ``map_valid`` on a branch of
-its own ahead of that tree (see Port reset gate). The unit synchronizer's
-output gates ``unit_valid``.
+nothing is sent in the cycle in which a reset asserts. Each synchronizer's
+second stage drives its domain's reset tree through the scan multiplexer,
+and its domain's port gates on a branch of its own ahead of that tree (see
+Port reset gate): ``sec_ready`` and ``map_valid`` for the core
+synchronizer, ``unit_valid`` for the unit synchronizer.
 
 Two modes are constrained. ``func`` runs both clocks at the grade's rate
 with ``scan_en`` and ``scan_mode`` at 0. ``shift`` runs both clocks at
@@ -223,32 +223,42 @@ arrival at the mean clock arrival (about 287 ps at SS), which leaves
 Port reset gate
 ~~~~~~~~~~~~~~~
 
-``sec_ready`` and ``map_valid`` stay gated asynchronously by the
-synchronized core reset. Every other flop resets synchronously, so a port
-register with a synchronous clear would take a word in the cycle in which a
-reset asserts, at the edge that clears the skid buffer, and the word would
-be lost. What changes is where the gates take the reset. ``cp_reset_sync``
-gives them an output of their own::
+``sec_ready``, ``map_valid`` and ``unit_valid`` are gated asynchronously
+by their domain's synchronized reset. Every other flop resets
+synchronously, so a port register with a synchronous clear would take a
+word in the cycle in which a reset asserts, at the edge that clears the skid
+buffer, and the word would be lost. Each ``cp_reset_sync`` gives the gates
+of its domain an output of their own::
 
     port_rst_n = rst_a_n & (reset_stage2 | scan_mode)
-    sec_ready  = ready_q & port_rst_n          (cp_ingress)
-    map_valid  = record_valid & port_rst_n     (cp_map_delta)
+    sec_ready  = ready_q & port_rst_n          (cp_ingress, core synchronizer)
+    map_valid  = record_valid & port_rst_n     (cp_map_delta, core synchronizer)
+    unit_valid = out_valid & port_rst_n        (cp_unit_out, unit synchronizer)
 
 ``rst_a_n`` is the AND of the two reset pins, so the gates close with the
 pins themselves, through two gates and the wire to the port, and not
-through the reset tree that drives the synchronous resets of the core
+through the reset tree that drives the synchronous resets of the domain's
 flops. They open with ``reset_stage2``, the synchronizer's second stage,
 ahead of the tree: ``sec_ready`` rises on the second core edge after the
-reset ends, on the edge on which the core leaves reset, as in 1.x. The
-first stage feeds only the second, as a two-flop synchronizer must, so the
-ports and the core cannot leave reset a cycle apart.
+reset ends, on the edge on which the core leaves reset, as in 1.x, and the
+abort marker is on offer from the second ``clk_unit`` edge. The first stage
+feeds only the second, as a two-flop synchronizer must, so the ports and
+their domain cannot leave reset a cycle apart.
+
+After global placement the flow moves the pins' AND and the core gates'
+reset term (the AND with ``reset_stage2 | scan_mode``) to the first row
+above ``rst_core_n``, which lies between the gates of ``sec_ready`` and
+``map_valid``. Left beside the synchronizers, about 55 um east of the pin,
+they made the path from the pin to the west edge run there and back.
 
 The assertion is taken from the pins because the timer does not follow a
 flop's asynchronous clear to its output. A gate fed by ``reset_stage2``
 alone would close with the pins in silicon, but its path from the pins
 would not be timed at all; in 1.x the timed path to ``sec_ready`` was the
 scan bypass through the multiplexer into the tree. Through the AND the
-bound from the pins to both ports is a timed path in the functional mode.
+bound from the pins to each of the three ports is a timed path in the
+functional mode, and ``make check-port-reset`` checks that each pin closes
+each port through a gate input that the timer follows.
 Inside the ingress the skid buffer takes a word by ``ready_q`` and the
 synchronized reset, not by ``sec_ready``, so the pins reach no register or
 clock gate but through the synchronizer. The two differ only while a reset

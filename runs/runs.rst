@@ -53,6 +53,10 @@ Run                      Cells        Stage     clk_core WNS   clk_unit WNS   TN
 `release_2_0`_           31,194       sign-off  +0.004 ns      n/a            n/a       +0.013 ns   n/a       0       11,515 um2
 `worst_paths_1ghz`_      31,194       analysis  +0.060 ns      +0.597 ns      0         +0.013 ns   n/a       n/a     n/a
 `survivors_2_0`_         n/a          mutants   n/a            n/a            n/a       n/a         n/a       n/a     n/a
+`port_reset_gate`_       30,813       ECO       +0.065 ns      +0.570 ns      0         +0.013 ns   0         0       11,490 um2
+`port_reset_gate`_       30,813       sign-off  -0.006 ns      n/a            n/a       +0.013 ns   n/a       n/a     11,490 um2
+`port_reset_gate`_       30,787       ECO       +0.074 ns      +0.578 ns      0         +0.011 ns   0         0       11,482 um2
+`port_reset_gate`_       30,787       sign-off  +0.054 ns      n/a            n/a       +0.009 ns   n/a       0       11,482 um2
 =======================  ===========  ========  =============  =============  ========  ==========  ========  ======  ===========
 
 From ``closure_1ghz`` on, rows are timed at the 1 GHz grade (1.000 ns). Its first row is the folded
@@ -60,6 +64,11 @@ From ``closure_1ghz`` on, rows are timed at the 1 GHz grade (1.000 ns). Its firs
 ``signoff_2_0`` the 1 GHz sign-off of that layout, which is open on the mutant draw alone. Its worst
 setup slack is the reset bound to ``sec_ready`` (+0.004 ns), which the flow read at +0.014 ns.
 ``survivors_2_0`` settles the five survivors of that mutant draw by the project's own proofs and traces.
+``port_reset_gate`` gates ``unit_valid`` with the unit synchronizer's port branch: its first two rows are
+the layout of that RTL alone and the slack, electrical and clocks checks of its 1 GHz sign-off, which
+missed on the reset bound to ``sec_ready``, and the last two the layout with the pins' AND and the core
+gates' reset term placed at ``rst_core_n``, and its whole 1 GHz sign-off run, open on the mutant draw
+alone. That layout is the current 2.0 layout.
 
 The two ``eco1_stage`` rows are the ECO stage on the routed 1.0 database and its sign-off run
 (``eco1_signoff``), whose configuration also judges the layout against its frozen start: 80 cells added,
@@ -101,3 +110,4 @@ final hold margin.
 .. _release_2_0: release_2_0.rst
 .. _worst_paths_1ghz: worst_paths_1ghz.rst
 .. _survivors_2_0: survivors_2_0.rst
+.. _port_reset_gate: port_reset_gate.rst
