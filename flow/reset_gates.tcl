@@ -6,25 +6,18 @@
 set reset_pin rst_core_n
 set reset_ports {sec_ready map_valid}
 
+# Logic cells, neither macros nor registers
 proc is_logic {inst} {
     set master [$inst getMaster]
     expr {![$master isBlock] && ![$master isSequential] && [llength [$inst getITerms]] > 1}
 }
 
-proc output_nets {inst} {
+# Nets on a cell's signal outputs or inputs
+proc pin_nets {inst direction} {
     set nets {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-        }
-    }
-    return $nets
-}
-
-proc signal_inputs {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set wanted [expr {$direction eq "output" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+        if {$wanted && [$iterm getNet] ne "NULL"} {
             lappend nets [$iterm getNet]
         }
     }
@@ -35,7 +28,7 @@ proc signal_inputs {inst} {
 proc reaches_gate {inst cells direction} {
     while {1} {
         set next ""
-        set nets [expr {$direction eq "forward" ? [output_nets $inst] : [signal_inputs $inst]}]
+        set nets [pin_nets $inst [expr {$direction eq "forward" ? "output" : "input"}]]
         foreach net $nets {
             foreach iterm [$net getITerms] {
                 set other [$iterm getInst]
@@ -47,7 +40,7 @@ proc reaches_gate {inst cells direction} {
         if {$next eq ""} {
             return 0
         }
-        if {[llength [signal_inputs $next]] > 1} {
+        if {[llength [pin_nets $next input]] > 1} {
             return 1
         }
         set inst $next
@@ -63,7 +56,7 @@ while {[llength $frontier]} {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] || ![is_logic $inst] || [dict exists $fanout [$inst getName]]} continue
         dict set fanout [$inst getName] $inst
-        lappend frontier {*}[output_nets $inst]
+        lappend frontier {*}[pin_nets $inst output]
     }
 }
 
@@ -81,7 +74,7 @@ foreach port $reset_ports {
             set inst [$iterm getInst]
             if {![is_logic $inst] || [dict exists $seen [$inst getName]]} continue
             dict set seen [$inst getName] 1
-            set inputs [signal_inputs $inst]
+            set inputs [pin_nets $inst input]
             if {$gate eq "" && [llength $inputs] == 1} {
                 lappend frontier {*}$inputs
                 continue
@@ -108,7 +101,7 @@ foreach port $reset_ports {
 # along those wires; move the gates and what lies between them
 set chosen {}
 foreach {name inst} $moved {
-    if {[llength [signal_inputs $inst]] > 1
+    if {[llength [pin_nets $inst input]] > 1
         || ([reaches_gate $inst $moved forward] && [reaches_gate $inst $moved backward])} {
         dict set chosen $name $inst
     }
