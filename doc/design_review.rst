@@ -473,7 +473,7 @@ release run, whose sign-off of both configurations runs every bench run at
        240 rows) and no longer sizes the core from the synthesized area.
        ``scripts/check_floorplan.py`` checks the die against the fixed
        outline and holds the starting utilization between 50% and 52%. The
-       records give 2.0's 51.0% beside 1.0's 50.0% (folded 1.1 RTL: 50.1%).
+       records give 2.0's 51.1% beside 1.0's 50.0% (folded 1.1 RTL: 50.1%).
      - ``make check-floorplan`` and the utilization check on the 2.0 build
        in ``release_2_0``; ``closure_1ghz``
    * - S5

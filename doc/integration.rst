@@ -54,11 +54,10 @@ views-correlation`` compares every port group's slack in the 900 MHz models
 with the 900 MHz sign-off run, and ``make views-correlation-1ghz`` the
 1 GHz models with the 1 GHz run, each within 10 ps, and ``make
 check-abstract`` reads the abstract back against the pin table. In release
-2.0 each grade compared 30 slack figures and 4 insertions within 10 ps,
-with 4 differences explained: the reset pins' worst row in sign-off ends at
-a gate input that case analysis blocks, and sign-off keeps no hold path from
-``unit_ready``, whose endpoints have worse hold paths from elsewhere
-(``release_2_0``). The record
+2.0 each grade compared 32 slack figures and 4 insertions within 10 ps,
+with 2 differences explained: the reset pins' recovery at SS and FF, which
+the model counts from the clock pin with the ``clk_unit`` insertion inside
+it (``release_2_0``). The record
 ``views_release`` holds the same comparison for release 1.0.
 
 Pins and reserved tracks
@@ -105,9 +104,9 @@ length, at the workload's power of each grade (``release_2_0``):
 Grade        Macro power for the    Block's own drop, worst rail   Left to the chip grid
              drop analysis                                         within 3%
 ============ ====================== ============================== ==========================
-1 GHz        4.45 mW a 256 x 128,   2.24%           0.76%
+1 GHz        4.45 mW a 256 x 128,   2.24%                          0.76%
              2.78 mW a 128 x 64
-900 MHz      4 mW, 2.5 mW           2.02%            0.98%
+900 MHz      4 mW, 2.5 mW           2.02%                          0.98%
 ============ ====================== ============================== ==========================
 
 Release 1.0 had 2.02% at 900 MHz, which left 0.98% to the chip grid.
@@ -125,8 +124,8 @@ sign-off of ``release_2_0``:
 ========== ========== ========== ==========
 Clock      SS         TT         FF
 ========== ========== ========== ==========
-clk_core   262 ps     201 ps     166 ps
-clk_unit   93 ps      68 ps      54 ps
+clk_core   253 ps     194 ps     161 ps
+clk_unit   93 ps      69 ps      55 ps
 ========== ========== ========== ==========
 
 Release 1.0 had 266, 202 and 166 ps on ``clk_core`` and 106, 78 and 61 ps
@@ -156,7 +155,7 @@ When you time the chip with the Liberty models, note the following:
 * Only the functional mode has a model. Time scan shift from the netlist
   and the parasitics.
 
-Hold inside the block was met with +0.013 ns to spare at FF
+Hold inside the block was met with +0.009 ns to spare at FF
 (``release_2_0``; 12 ps in release 1.0). Keep at least 6 ps of that margin
 when you time the chip flat (netlist and SPEF of each copy), because the
 clock wires and loads at the boundary move hold inside the block by a few
@@ -281,6 +280,10 @@ What changes:
   first word, each flush marker costs one more beat, and ``sec_ready`` still
   rises on the second core edge after a reset ends. The contents and order
   of units and records, the reset rules and the hunt are unchanged.
+* The reset pins close ``unit_valid`` through its gate, as they close
+  ``sec_ready`` and ``map_valid``, so the models' arcs from the pins to
+  ``unit_valid`` are those of that path. Release 1.x closed the port only
+  through a synchronizer flop's clear.
 * The clock arrivals, hold margin, drop and chain lengths above are those of
   the 2.0 layout.
 * Power at the workload:
@@ -288,8 +291,8 @@ What changes:
   ============== ===================== =====================
   Figure         1 GHz grade           900 MHz grade
   ============== ===================== =====================
-  Block power    81.1 mW    73.5 mW
-  Static drop    2.24%  2.02%
+  Block power    81.0 mW               73.4 mW
+  Static drop    2.24%                 2.02%
   ============== ===================== =====================
 
   Release 1.x drew 73.0 mW at 900 MHz.

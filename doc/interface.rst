@@ -360,9 +360,9 @@ A configuration word in the hunt             Applied as between sectors, and the
                                              whatever its ``sec_last`` (release 1.1).
 A reset in the hunt                          The hunt ends and the recorded index is cleared
                                              (release 1.1).
-A stall of the packer as word 1,023 of a    The word waits in the skid buffer for its beat, and
-sector that starts a hunt is taken           ``sec_ready`` falls as in step until the stall ends.
-                                             The hunt starts with that beat.
+A stall of the packer as word 1,023 of a     The word waits in the skid buffer for its beat,
+sector that starts a hunt is taken           and ``sec_ready`` falls as in step until the
+                                             stall ends. The hunt starts with that beat.
 A stall of the packer or of ``unit_ready``   Words are still taken and dropped. A configuration
 in the hunt                                  word that needs a flush marker waits for the stall
                                              to end, as between sectors.

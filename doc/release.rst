@@ -14,26 +14,28 @@ each beat a cycle ahead and registers it, with a third skid entry; the
 packer keeps six words in front of the FIFO and holds the beat after a
 flush marker; the banks subtract and compare way positions in the lookup
 stage; and ``sec_ready`` and ``map_valid`` close from the reset pins and
-open from the core synchronizer ahead of the reset tree. The specification's section Timing at 1 GHz gives them, and
-the interface document's section Release 2.0 at the ports what they change
-at the ports. The outline, pins and abstract are those of release 1.x.
+open from the core synchronizer ahead of the reset tree. The specification's
+section Timing at 1 GHz gives them, and the interface document's section
+Release 2.0 at the ports what they change at the ports. ``unit_valid`` is
+gated in the same way by the unit synchronizer, so that each reset pin
+closes every gated port through a path that the timer follows. The outline,
+pins and abstract are those of release 1.x.
 
-Release 2.0 is commit ``529af53``, which its release run built; later
-release runs of ``8f929ad``, on a machine laid anew, and of ``24507fd``,
-``d903256``, ``0b85eac``, ``5bdce5b``, ``78c954e`` (again on a machine laid anew), ``6ae3b18``, ``9738036``, ``8b9e977``, ``116ab31`` (on yet another machine laid anew), ``0687d70`` and ``24a6894`` (both on another machine laid anew), whose added commits change documents, records
-and comments only, but for a second proof engine in the survivors check in ``24a6894``, gave the
-same figures and verdicts (``release_2_0``). It is not signed off: the mutant draw over all modules caught 25
+Release 2.0 is commit ``9448f30``, which its release run built
+(``release_2_0``). Its layout was built anew for the unit port's gate, with
+the pins' AND and the core gates' reset term placed at ``rst_core_n``
+(``port_reset_gate``). The release runs of the layout before it, from
+``529af53`` to ``24a6894``, stay in ``release_2_0``. It is not signed off:
+the mutant draw over all modules caught 25
 of 30 at both grades, where the bar is 26. The item stands in
 ``signoff/pending`` as a tool item, since sign-off's proofs of the
 survivors stop at a CPU limit that its patience setting does not lengthen,
 and the own check ``make check-survivors`` stands in for those proofs:
 three survivors are proved equivalent, one is equal at the ports in every
 bench run, and one is real but shows only on ``map_data`` while
-``map_valid`` is low (verification document, section Mutants). The design,
-constraints and flow are those of ``06889e3``, the first release run's
-commit, which built the same routed DEF. Later commits change documents,
-records and one comment in a proof recipe. Two configurations judge the one database, each with the
-constraints of its grade:
+``map_valid`` is low (verification document, section Mutants). Two
+configurations judge the one database, each with the constraints of its
+grade:
 
 ================================== ============ ==================== ========================
 Configuration                      Core clock   Design description    Limits
@@ -47,8 +49,8 @@ runs at its core period. ``make release`` from a clean checkout rebuilds the
 block from the RTL to the views, runs ``signoff run --release`` on the 1 GHz
 configuration and then on the 900 MHz one, runs the project's own checks
 (both hunt checks at 1 GHz and again at 900 MHz, the survivors of the
-mutant draw, and the correlation of each grade's timing models with its
-own sign-off run), and then ``make
+mutant draw, the correlation of each grade's timing models with its own
+sign-off run, and the reset paths to the gated ports), and then ``make
 release-1.1``, which clones commit ``b6d108f`` (release 1.1) under
 ``build/release_1_1/src`` and runs that commit's own ``make release``; it
 must give two SIGNOFF PASS lines. The run is recorded in ``release_2_0``:
@@ -57,19 +59,19 @@ must give two SIGNOFF PASS lines. The run is recorded in ``release_2_0``:
 Figure                             1 GHz grade                      900 MHz grade
 ================================== ================================ ================================
 Verdict                            FAIL, mutants alone              FAIL, mutants alone
-Setup slack, worst, SS             +0.004 ns                        +0.115 ns
-Hold slack, FF                     +0.013 ns                        the same layout
-Power at the workload              81.1 mW                          73.5 mW
+Setup slack, worst, SS             +0.054 ns                        +0.165 ns
+Hold slack, FF                     +0.009 ns                        the same layout
+Power at the workload              81.0 mW                          73.4 mW
 IR drop                            2.24%                            2.02%
 Bench                              16 of 16 items, 1,024 cycles a   16 of 16 items, 1,024 cycles a
                                    sector                           sector
 ================================== ================================ ================================
 
 Synthesized cells, cells after layout and SLVT share:
-22,694, 31,194 and 2.4%.
+22,804, 30,787 and 3.8%.
 Release 1.1 rebuilt from ``b6d108f``: SIGNOFF PASS for ``coronet_pua`` and
 for ``coronet_pua_eco1``. Every own check passed, the survivors check
-among them. The make took 63 minutes 36 seconds and ended with exit status
+among them. The make took 40 minutes 14 seconds and ended with exit status
 2, on the mutant draw.
 
 ``make views`` writes the views of both grades into ``build/flow/views``

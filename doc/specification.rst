@@ -152,7 +152,7 @@ way then needs a history read and only the first one can be checked. WAYS
 is 4, which gave the largest count of the three legal widths for the RTL
 of release 1.0 (21,412 cells, against 20,689 at three ways and 21,328 at
 five, ``synthesis_final``). The 2.0 RTL synthesizes to
-22,694 cells at WAYS 4 with the 1 GHz constraints. The
+22,804 cells at WAYS 4 with the 1 GHz constraints. The
 other widths were not synthesized again.
 
 Clocks, resets and modes
@@ -248,8 +248,8 @@ their domain cannot leave reset a cycle apart.
 After global placement the flow moves the pins' AND and the core gates'
 reset term (the AND with ``reset_stage2 | scan_mode``) to the first row
 above ``rst_core_n``, which lies between the gates of ``sec_ready`` and
-``map_valid``. Left beside the synchronizers, about 55 um east of the pin,
-they made the path from the pin to the west edge run there and back.
+``map_valid``. Beside the synchronizers, about 55 um east of the pin, they
+would make the path from the pin to the west edge run there and back.
 
 The assertion is taken from the pins because the timer does not follow a
 flop's asynchronous clear to its output. A gate fed by ``reset_stage2``
@@ -387,7 +387,7 @@ The floorplan takes the core as 5,978 sites by 240 rows
 (``flow/settings.tcl``) and no longer sizes it from the synthesized area,
 so the abstract, the pins, the supply straps and the reserved tracks stay
 those of release 1.0 and the chip floorplan takes release 2.0 unchanged.
-The starting utilization is measured against that outline. It is 51.0% for
+The starting utilization is measured against that outline. It is 51.1% for
 the 2.0 RTL, against 50.0% for release 1.0 and 50.1% for the folded 1.1
 RTL, because the folded hunt, the third skid entry, the two more queue words
 of the packer, the decision registers and the banks' registered offsets add
@@ -413,9 +413,9 @@ RTL of the freeze), the 2.0 figures from the build of release 2.0 at
 ================================ ======================== ========================
 Item                             Release 1.0              Release 2.0
 ================================ ======================== ========================
-Synthesized cells (WAYS = 4)     21,412                   22,694
+Synthesized cells (WAYS = 4)     21,412                   22,804
 Sequential cells                 4,402                    4,802
-Cell area, synthesized           3,117.1 um2              3,307.7 um2
+Cell area, synthesized           3,117.1 um2              3,313.4 um2
 Scan swap                        318.4 um2                347.3 um2
 Macro area                       7,022.4 um2 (four        7,022.4 um2
                                  256 x 128, five
@@ -423,7 +423,7 @@ Macro area                       7,022.4 um2 (four        7,022.4 um2
 Core                             322.812 x 64.800 um      322.812 x 64.800 um
 Die                              324.972 x 66.960 um,     324.972 x 66.960 um,
                                  1.08 um margin           1.08 um margin
-Utilization at the floorplan     50.0%                    51.0%
+Utilization at the floorplan     50.0%                    51.1%
 Utilization placed               50.8%                    52.1%
 Middle band                      27.36 um                 27.36 um
 ================================ ======================== ========================
@@ -553,8 +553,8 @@ the FIFO also meets it with the FIFO's own.
 ================================ ========================= =========================
 Figure of the 2.0 layout         1 GHz grade               900 MHz grade
 ================================ ========================= =========================
-Power at the workload            81.1 mW        73.5 mW
-Static IR drop, worst rail       2.24%      2.02%
+Power at the workload            81.0 mW                   73.4 mW
+Static IR drop, worst rail       2.24%                     2.02%
 ================================ ========================= =========================
 
 Release 1.0 drew 73.0 mW at the workload at 900 MHz, with 2.02% of drop.
@@ -610,15 +610,15 @@ The layout of release 2.0 against them:
 ================================= ==============================================
 Figure                            Release 2.0
 ================================= ==============================================
-Setup slack, worst, SS, 1 GHz     +0.004 ns
-Setup slack, worst, SS, 900 MHz   +0.115 ns
-Hold slack, worst, FF             +0.013 ns
-``clk_core`` insertion, skew, SS  296.4 ps,
-                                  45.4 ps
-``clk_unit`` insertion, skew, SS  105.4 ps,
-                                  26.7 ps
-Cells after layout                31,194
-SLVT share, final netlist         2.4%
+Setup slack, worst, SS, 1 GHz     +0.054 ns
+Setup slack, worst, SS, 900 MHz   +0.165 ns
+Hold slack, worst, FF             +0.009 ns
+``clk_core`` insertion, skew, SS  283.4 ps,
+                                  51.8 ps
+``clk_unit`` insertion, skew, SS  104.9 ps,
+                                  25.1 ps
+Cells after layout                30,787
+SLVT share, final netlist         3.8%
 Scan chain length                 306 or 307 flops (chains 0 to
                                   14), 167 (chain 15)
 ================================= ==============================================

@@ -72,7 +72,7 @@ Mutants
 
 On the 2.0 RTL the sign-off draw of 30 mutants over all modules caught 25
 at both grades, one short of the bar of 26, and the draw of 20 in control
-logic caught 18 (the bar is 14). Coverage reached 100% of lines and 99.1%
+logic caught 19 (the bar is 14). Coverage reached 100% of lines and 99.1%
 of branches. These are the figures of ``release_2_0``, and the check stands
 in ``signoff/pending`` for both configurations. The draw comes from each
 expression's own text, so the 2.0 edits drew new mutants. Release 1.x
@@ -173,10 +173,12 @@ listed with a proof, which ends with the outputs apart
 the bucket RAM in a stall, whose proof with the RAM shared fails on the RAM's
 pins (``make check-mutant-proof-cut-bad``).
 
-The control draw's two survivors are those of 1.x: the flag column's
-reset in ``cp_unit_fifo`` (only entries written since the reset are read)
-and the reset term of skid entry 1's gate (the entry is written before it
-is read).
+The control draw's one survivor is one of 1.x: the flag column's reset in
+``cp_unit_fifo`` (only entries written since the reset are read). The reset
+term of skid entry 1's gate (the entry is written before it is read), which
+also survived in earlier draws, is no longer drawn since the unit gate
+changed, and the draw now holds ``u_out.port_rst_n`` stuck at 1 in that
+gate, which the incompressible run catches.
 
 Known weaknesses
 ----------------

@@ -326,6 +326,31 @@ equal. Again 50 of the 53 command files under ``mutants/proofs`` carry
 ``prlimit --cpu=20``, and the logs of the five survivors' proofs are empty.
 The item stays a tool row.
 
+Tried a fifteenth time on the sources of ``4977627``, whose RTL gates
+``unit_valid`` with the unit synchronizer's port branch
+(``runs/port_reset_gate.rst``), on another machine laid anew, with
+``signoff 1.6d`` installed unchanged: in the whole runs of both
+configurations with ``--record`` and in a run of the mutant check alone at
+patience 4 for the 1 GHz configuration::
+
+    coronet_pua (557 s), coronet_pua_1ghz (498 s), in whole runs, and coronet_pua_1ghz, patience 4 (272 s):
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+        note: survivors were not tried for differences that no output uses: the design is too large
+        survivors 0, 1, 2, 4 and 5 (all): the same five as above
+
+The times of the whole runs count from the start of each run. The number,
+draw, verdict and change columns of ``mutants.csv`` are equal in all 50
+rows of the three runs and of a fourth, of the 1 GHz configuration at
+patience 1 on the same sources, and the five survivors' change lines, up
+to the check's parenthesised cell note, equal those of
+``tests/survivors.toml``. The control draw now holds ``u_out.port_rst_n``
+stuck at 1 in the new gate, which the incompressible run catches, and no
+longer the reset term of skid entry 1's gate, which survived before, so 19
+of its 20 are caught. The earlier draws' ``mutants.csv`` went with their
+machines, so the rest of the control draw was not compared. Again 50 of the 53
+command files under ``mutants/proofs`` carry ``prlimit --cpu=20``, and the
+logs of the five survivors' proofs are empty. The item stays a tool row.
+
 The encoder's proof at the time limit
 -------------------------------------
 
