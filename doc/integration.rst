@@ -176,8 +176,10 @@ Assertion                    Asynchronous. The pins close the gates of
                              period of their clock.
 Release                      Two edges of each domain's own clock after the
                              pin releases
-Shortest pulse               One that clears both synchronizers (no minimum
-                             in clock edges)
+Shortest pulse               In the functional mode, one that clears both
+                             synchronizers (no minimum in clock edges). With
+                             ``scan_mode`` high, the pins stay low over a
+                             rising edge of each clock.
 After every reset            Restart the ``sec_`` source at a packet
                              boundary. The unit port sends an abort marker.
 In scan shift                Hold both pins high

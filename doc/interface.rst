@@ -265,6 +265,8 @@ next unit. A unit takes its geometry from the sector whose byte opens it.
 
 A flush pads the open unit with zero bytes to its end and sends it. A flush
 with no open unit does nothing. Units are numbered from 0 after each reset.
+They count modulo 2^24, so unit 16,777,215 is followed by unit 0 without
+an abort marker.
 
 Map records
 -----------
