@@ -351,6 +351,26 @@ machines, so the rest of the control draw was not compared. Again 50 of the 53
 command files under ``mutants/proofs`` carry ``prlimit --cpu=20``, and the
 logs of the five survivors' proofs are empty. The item stays a tool row.
 
+Tried a sixteenth time on the sources of ``1affce9`` (the RTL, bench and
+cases of ``9448f30``; later commits change documents and records only), on
+the machine of the fifteenth try, with ``signoff 1.6d`` installed
+unchanged, after ``make all`` had found the routed DEF current (SHA-256
+``96ad8b65246e3ba9…``), in three runs of the mutant check alone side by
+side::
+
+    coronet_pua (335 s), coronet_pua_1ghz (329 s) and coronet_pua_1ghz, patience 4 (337 s):
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+        note: survivors were not tried for differences that no output uses: the design is too large
+        survivors 0, 1, 2, 4 and 5 (all): the same five as above
+
+The number, draw, verdict and change columns of ``mutants.csv`` are equal
+in all 50 rows of the three runs and of the fifteenth try's patience-4 run,
+which was still on this machine, so the control draw is unchanged as well.
+The five survivors' change lines, up to the check's parenthesised cell
+note, equal those of ``tests/survivors.toml``. Again 50 of the 53 command
+files under ``mutants/proofs`` carry ``prlimit --cpu=20``, and the logs of
+the five survivors' proofs are empty. The item stays a tool row.
+
 The encoder's proof at the time limit
 -------------------------------------
 
